@@ -179,12 +179,12 @@ Every accepted texel is processed in the order of acceptance. The steps below de
 Chroma reconstruction
 ~~~~~~~~~~~~~~~~~~~~~
 
-With ``h = phase_h`` and ``v = phase_v`` the four neighbor weights are, in sixteenths::
+With ``ph = phase_h`` and ``pv = phase_v`` the four neighbor weights are, in sixteenths::
 
-   w0 = (4 - h) * (4 - v)     top-left
-   w1 = h * (4 - v)           top-right
-   w2 = (4 - h) * v           bottom-left
-   w3 = h * v                 bottom-right
+   w0 = (4 - ph) * (4 - pv)   top-left
+   w1 = ph * (4 - pv)         top-right
+   w2 = (4 - ph) * pv         bottom-left
+   w3 = ph * pv               bottom-right
 
    cb12 = (w0*cb[0] + w1*cb[1] + w2*cb[2] + w3*cb[3] + 2) >> 2
    cr12 = (w0*cr[0] + w1*cr[1] + w2*cr[2] + w3*cr[3] + 2) >> 2
@@ -288,12 +288,12 @@ A request is a word with op 0 or 1 and ``node = ring_node_id``. Every other word
    * - a request, nothing held, a response waiting
      - the response; the request becomes the held command
 
-A held command is passed to the core side. When it completes, its answer waits for the next empty slot, or leaves in the slot of the next request as above. A response has op 2, ``node = ring_node_id``, the command's ``reg``, and as ``data`` the write data of a write or the register value of a read. When the core side refuses a command after a core reset (see Resets), the answer is the command word with op 3.
+A held command is passed to the core side. It completes once every effect of the command has taken place, so a later read sees a write. Its answer then waits for the next empty slot, or leaves in the slot of the next request as above. A response has op 2, ``node = ring_node_id``, the command's ``reg``, and as ``data`` the 48 data bits of a write as they were sent, or the register value of a read. When the core side refuses a command after a core reset (see Resets), the answer is the command word with op 3.
 
 Registers
 ~~~~~~~~~
 
-Every register reads back what was written, limited to its width, with the unused bits 0. Unlisted register numbers read as 0 and ignore writes, and are still answered with op 2.
+Every register reads back what was written, limited to its width, with the unused bits 0 (a signed field is not sign-extended). Unlisted register numbers read as 0 and ignore writes, and are still answered with op 2.
 
 .. list-table::
    :header-rows: 1
