@@ -1,0 +1,131 @@
+MAMEY-TEX integration notes
+===========================
+
+MAMEY-TEX is the color-mapping sampler of one texture unit. It takes texels from the texture cache at the north edge, returns filtered samples to the shader core at the south edge, and is loaded by software over the register ring at the west edge. The ports, words, registers and reset behavior are specified in "MAMEY-TEX interface". These notes give what the surrounding chip must provide.
+
+Ring master
+-----------
+
+The ring master must keep the rules below. The node relies on them, and a master that breaks one can lose an answer, corrupt the lattice or hang the ring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Rule
+     - Reason
+   * - Leave at least one empty slot in every revolution of the ring.
+     - A node puts its answer into an empty slot. A request can also carry a waiting answer away, but a ring without empty slots can still delay answers without bound.
+   * - Send a ``lattice_index`` or ``lattice_data`` access only after the previous request to this node has its final answer (op 2).
+     - Every data access increments the lattice index. An access that overtakes another one changes the order in which vertices are visited and permutes the lattice.
+   * - Retry a request answered busy (op 3) before sending any later request to this node.
+     - The same reason. The outcome of each case is listed in "MAMEY-TEX interface", section Requests that meet on one resource.
+   * - Rewrite ``lattice_index`` after every core reset before the next data access.
+     - A core reset clears the index, and a request that was pending across the reset is answered busy without being applied.
+   * - Send nothing to any node from the fall of ``ring_rst_n`` until the third ``ring_clk`` edge after it rises has passed.
+     - Words in that window are dropped without an answer, as stated in "MAMEY-TEX interface", section Resets. The whole ring is reset together.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each can be asserted alone. Both are sampled by synchronizers, so they act only on edges of their own clock. Each clock must run while its reset is low, and each reset must stay low for at least three rising edges of its own clock so that it is sampled cleanly. No flop has an asynchronous clear, so the outputs are undefined from power-up until the reset has been sampled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - core reset
+     - pipeline, open quad, sample queue, all registers (which return to their reset values), lattice index
+     - lattice contents, ring traffic to and through this node
+   * - ring reset
+     - the node's held command and waiting answer, and words passing through the node
+     - registers, lattice, texel stream
+
+A core reset alone leaves the ring running. Requests for this node that arrive meanwhile wait and are then answered busy. A ring reset alone leaves the texel stream running, and a command that the core side has already taken completes there without an answer. Software that resets the core must therefore reload any register that it had changed from its reset value, and rewrite ``lattice_index``.
+
+Clocks
+------
+
+``core_clk`` is 1.1 GHz (909 ps) and is taken from the GPU clock leaf that also feeds the texture cache and the shader core. Its pin is at the middle of the north edge. The block's insertion delay from that pin to its registers and macros is at most 350 ps and its skew at most 80 ps at SS, so that the leaf can be balanced with the cache and the shader core. The mean insertion delay of the delivered block is carried in its timing model.
+
+``ring_clk`` is 100 MHz and asynchronous to ``core_clk``, with any phase. Its pin is on the west edge. In shift mode both clocks run at 100 MHz.
+
+Ports and timing
+----------------
+
+Every budget below is the external delay, counted from the mean clock arrival at the block's registers, at SS with 5% OCV. The minimum external delay is 0. Drivers are assumed to be BUFx4_ASAP7_75t_R and loads 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 36
+
+   * - Ports
+     - Edge
+     - External delay
+     - Neighbor
+   * - ``tex_valid``, ``tex_data``, ``tex_ready``
+     - north
+     - 410 ps
+     - texture cache
+   * - ``smp_valid``, ``smp_data``, ``smp_ready``
+     - south
+     - 365 ps
+     - shader core
+   * - ``ring_*``
+     - west
+     - 5 ns
+     - previous and next ring node
+   * - ``core_rst_n``, ``ring_rst_n``
+     - west
+     - asynchronous
+     - reset controller
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - west
+     - shift mode only
+     - test controller
+
+Every data output is driven straight from a register, and ``tex_ready`` and ``smp_valid`` are registers gated only by the reset synchronizer output. ``tex_ready`` does not depend on ``tex_valid``, and no input reaches an output in functional mode. ``ring_node_id`` is a strap and must not change after ``ring_rst_n`` has risen. ``test_mode`` and ``scan_en`` must be held at 0 in functional mode.
+
+Power and IR
+------------
+
+The block has one supply pair, VDD and VSS, at 0.7 V nominal and 0.63 V at SS. Its supply pins are the VDD and VSS stripes on M9. Its power at SS is about 44 mW (estimate), of which the eight macros take 24 mW at their budget of 3 mW each.
+
+The block keeps static IR drop within 3% per rail, 18.9 mV at SS, measured from the points at which the parent's supply reaches its M9 pins. The drop in the parent's grid and bumps above those points belongs to the parent's own budget, since the drops of the two levels add. The block's figure assumes that every M9 supply stripe is fed at points no more than about 40 um apart along its length. Fed only at the block edges, one stripe would drop about 23 mV (estimate), which exceeds the block's whole budget.
+
+Supply connection
+~~~~~~~~~~~~~~~~~
+
+The pitch of the M9 supply stripes, and with it the feed positions that the IR analysis uses, is set by the power grid script. The positions given by that script are the ones the parent must connect to.
+
+Test
+----
+
+There are nine scan chains. Chains 0 to 7 are on ``core_clk`` and chain 8 is on ``ring_clk``, with ``scan_in[n]`` and ``scan_out[n]`` at chain n. In shift mode ``test_mode`` and ``scan_en`` are 1, every clock gate is open, and the reset synchronizers are bypassed so that the reset ports act directly.
+
+Hand-off views
+--------------
+
+The views below are built by the Makefile from the ECO'd database and are delivered with a note of the ECO's changes and of the timing before and after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Content
+   * - GDS
+     - layout of the block. The kit has no layout for ``fakeram_256x64``, so the macros appear as empty cells of the right name.
+   * - LEF
+     - abstract with outline, pins, M9 supply stripes and routing obstructions
+   * - Liberty
+     - timing model of the ports in functional mode, at SS and FF
+   * - netlist
+     - Verilog of the routed block, with the scan chains
+   * - SPEF
+     - extracted parasitics of the routed block
+   * - SDC
+     - constraints by mode, func and shift
