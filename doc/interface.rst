@@ -421,6 +421,6 @@ Each reset is sampled on its own clock by a two-flop synchronizer, so both edges
    * - ``ring_rst_n`` rises
      - words sampled at edges 0, 1 and 2 are dropped and ``ring_out_valid`` stays low, so the first word handled is the one sampled at edge 3. The master sends nothing from the fall of ``ring_rst_n`` until edge 3.
 
-A core reset alone leaves the ring working: other nodes' words pass, and a request that arrives meanwhile waits and is then answered busy. A ring reset alone leaves the texel stream running. The registers are in the core domain and keep their values through a ring reset.
+A core reset that begins after the core side has answered a command, while the ring side has not yet taken the answer, keeps that answer, so the command is answered once with op 2 and is not run again. A core reset alone leaves the ring working: other nodes' words pass, and a request that arrives meanwhile waits and is then answered busy. A ring reset alone leaves the texel stream running. The registers are in the core domain and keep their values through a ring reset.
 
 In test mode (``test_mode`` = 1) the synchronizers are bypassed and each reset input acts directly on its synchronous resets.
