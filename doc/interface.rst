@@ -358,7 +358,7 @@ Both reset sets convert 10-bit narrow range (luma 64 to 940, chroma 64 to 960) t
      - 4787, -770, -2674
      - 4787, 8805, 0
 
-A write or read of ``lattice_data`` accesses the vertex ``(r, g, b)`` of lattice ``lattice`` given by ``lattice_index``, and then increments the index: r is incremented, and a coordinate that reaches 9 or more returns to 0 and increments the next one (r, then g, then b, and b wraps to 0). A data access with a coordinate above 8 leaves the SRAMs alone and reads 0, and still increments. The lattice bit does not change.
+A write or read of ``lattice_data`` accesses the vertex ``(r, g, b)`` of lattice ``lattice`` given by ``lattice_index``, and then increments the index: r is incremented, and a coordinate that reaches 9 or more returns to 0 and increments the next one (r, then g, then b, and b wraps to 0). A data access with a coordinate above 8 leaves the SRAMs alone and reads 0, and still increments. The lattice bit does not change. After a core reset, a data access is answered busy (op 3) and is not applied until ``lattice_index`` has been written, so a command that crosses a core reset can never land on the cleared index.
 
 Banking
 ~~~~~~~
@@ -400,6 +400,8 @@ Requests that meet on one resource
      - the swap falls between two texels, at the slot
    * - a request high at the core side when a core reset ends
      - answered busy, not applied; software rewrites ``lattice_index`` and retries
+   * - a ``lattice_data`` access after a core reset, before ``lattice_index`` is written
+     - answered busy, not applied, and the index does not move
 
 Resets
 ------

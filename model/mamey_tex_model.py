@@ -330,9 +330,11 @@ class MameyTex:
         self.banks = [[None] * BANK_WORDS for _ in range(BANK_COUNT)]
         self.quad = QuadFilter()
         self.registers = reset_registers()
+        self.index_written = False
 
     def core_reset(self):
         self.registers = reset_registers()
+        self.index_written = False
         self.quad.clear()
 
     # sram
@@ -354,6 +356,9 @@ class MameyTex:
     # registers
 
     def data_access(self, write_data=None):
+        # a data access before the first index write since reset is refused
+        if not self.index_written:
+            return None
         index = self.registers[REG_LATTICE_INDEX]
         r, g, b, lattice = index & 15, (index >> 4) & 15, (index >> 8) & 15, (index >> 12) & 1
         result = 0
@@ -371,8 +376,11 @@ class MameyTex:
         reg &= 0x3FF
         data &= WORD48
         if reg == REG_LATTICE_DATA:
-            self.data_access(data)
+            if self.data_access(data) is None:
+                return None
         elif reg in self.registers:
+            if reg == REG_LATTICE_INDEX:
+                self.index_written = True
             self.registers[reg] = data & ((1 << field_width(reg)) - 1)
         return data
 
@@ -387,6 +395,8 @@ class MameyTex:
         if op not in (OP_WRITE, OP_READ) or node != node_id:
             return request
         result = self.write(reg, data) if op == OP_WRITE else self.read(reg)
+        if result is None:
+            return ring_word(OP_BUSY, node, reg, data)
         return ring_word(OP_RESPONSE, node_id, reg, result)
 
     # texel path
@@ -756,6 +766,16 @@ def check_registers(checker):
     checker.expect(model.answer(ring_word(OP_READ, 5, REG_CONTROL, 0), 5) == ring_word(OP_RESPONSE, 5, REG_CONTROL, 3),
                    "read answer")
     checker.expect(split_ring_word(ring_word(3, 15, 0x3FF, WORD48)) == (3, 15, 0x3FF, WORD48), "ring fields")
+
+    # data access refused until the index is written after reset
+    model = MameyTex()
+    request = ring_word(OP_WRITE, 5, REG_LATTICE_DATA, 0x1234)
+    checker.expect(model.answer(request, 5) == ring_word(OP_BUSY, 5, REG_LATTICE_DATA, 0x1234), "data before index")
+    checker.expect(model.read(REG_LATTICE_INDEX) == 0, "refused access leaves the index")
+    model.write(REG_LATTICE_INDEX, 0)
+    model.write(REG_LATTICE_DATA, 0x1234)
+    model.core_reset()
+    checker.expect(model.read(REG_LATTICE_DATA) is None, "core reset refuses data again")
 
     # lattice index walk
     model = MameyTex()

@@ -73,6 +73,8 @@ module core_registers (
   logic   dropped;
   logic   take;
   logic   refuse;
+  logic   locked;
+  logic   index_written;
   logic   finish;
   logic   answer;
 
@@ -89,6 +91,9 @@ module core_registers (
   assign take   = (state == IDLE) & ~ack & request_sync & armed;
   assign refuse = (state == IDLE) & ~ack & request_sync & ~armed;
 
+  // a data access before the index is written after reset would use the cleared index
+  assign locked = (state == DECODE) & command_data_reg & ~index_written;
+
   assign immediate_read = ~command_write & ~command_data_reg;
   assign data_read      = ~command_write & command_data_reg;
 
@@ -97,7 +102,7 @@ module core_registers (
     finish_value = command_data;
     case (state)
       DECODE: begin
-        finish       = immediate_read;
+        finish       = immediate_read | locked;
         finish_value = read_value;
       end
       FLIGHT: begin
@@ -130,7 +135,7 @@ module core_registers (
           end
         end
         DECODE: begin
-          if (immediate_read) begin
+          if (immediate_read | locked) begin
             state <= IDLE;
           end else begin
             state <= SLOT;
@@ -246,7 +251,7 @@ module core_registers (
   );
 
   always_ff @(posedge response_clk) begin
-    ack_busy <= refuse;
+    ack_busy <= refuse | locked;
     ack_data <= finish_value;
   end
 
@@ -390,6 +395,14 @@ module core_registers (
   logic       blue_wrap;
 
   assign index_write = write_s5 & (command_reg == REG_INDEX);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      index_written <= 1'b0;
+    end else if (index_write) begin
+      index_written <= 1'b1;
+    end
+  end
   assign index_step  = (state == FLIGHT) & s5_slot & command_data_reg;
 
   assign red_next   = {1'b0, index_red} + 5'd1;
