@@ -1,0 +1,55 @@
+CHECKS_DIR ?= build/checks
+CHECKS_PYTHON ?= python3
+SCAN_ODB ?= build/mamey_tex/4_place.odb
+CLOCK_ODB ?= build/mamey_tex/5_cts.odb
+VT_ODB ?= build/mamey_tex/5_cts.odb
+
+.PHONY: scan-shift scan-shift-fault xcheck xcheck-fault clock-report vt-report
+
+# scan shift through every chain of the stitched netlist
+$(CHECKS_DIR)/scan_shift/netlist.v: $(SCAN_ODB) tests/scan_shift/write_netlist.tcl
+	@mkdir -p $(@D)
+	SCAN_ODB=$(SCAN_ODB) SCAN_NETLIST=$@ openroad -no_init -exit tests/scan_shift/write_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+scan-shift: $(CHECKS_DIR)/scan_shift/netlist.v
+	$(CHECKS_PYTHON) tests/scan_shift/scan_shift.py --netlist $< --work $(CHECKS_DIR)/scan_shift
+
+# Each broken copy must fail: a tied SI leaves its chain without a length, and a tied SE is
+# seen only by the simulation.
+scan-shift-fault: $(CHECKS_DIR)/scan_shift/netlist.v
+	@for pin in SI SE; do \
+	  work=$(CHECKS_DIR)/scan_shift_fault/$$pin; \
+	  $(CHECKS_PYTHON) tests/scan_shift/break_chain.py --netlist $< --out $$work/netlist.v --pin $$pin --chain 3 || exit 1; \
+	  if $(CHECKS_PYTHON) tests/scan_shift/scan_shift.py --netlist $$work/netlist.v --work $$work > $$work/check.log 2>&1; then \
+	    cat $$work/check.log; echo "scan-shift-fault: the netlist with $$pin tied low passed"; exit 1; \
+	  fi; \
+	  grep -E "FAILED|mismatches|reaches" $$work/check.log; \
+	done
+	@echo "scan-shift-fault: both broken netlists fail"
+
+# four-state simulation of the RTL
+xcheck:
+	$(CHECKS_PYTHON) tests/xcheck/xcheck.py --work $(CHECKS_DIR)/xcheck
+
+# The copy of the sample queue without its valid reset must fail.
+xcheck-fault:
+	@mkdir -p $(CHECKS_DIR)/xcheck_fault
+	grep -v "out_valid <= 1'b0;" rtl/sample_output.sv > $(CHECKS_DIR)/xcheck_fault/sample_output.sv
+	@if cmp -s rtl/sample_output.sv $(CHECKS_DIR)/xcheck_fault/sample_output.sv; then echo "xcheck-fault: no reset line removed"; exit 1; fi
+	@if $(CHECKS_PYTHON) tests/xcheck/xcheck.py --work $(CHECKS_DIR)/xcheck_fault \
+	    --replace $(CHECKS_DIR)/xcheck_fault/sample_output.sv > $(CHECKS_DIR)/xcheck_fault/check.log 2>&1; then \
+	  cat $(CHECKS_DIR)/xcheck_fault/check.log; echo "xcheck-fault: the RTL without the reset passed"; exit 1; \
+	fi
+	@tail -3 $(CHECKS_DIR)/xcheck_fault/check.log
+	@echo "xcheck-fault: the RTL without the reset fails"
+
+# clock tree and threshold flavours
+clock-report:
+	@mkdir -p $(CHECKS_DIR)
+	CLOCK_ODB=$(CLOCK_ODB) openroad -no_init -exit flow/report_clock.tcl > $(CHECKS_DIR)/clock_report.log 2>&1; \
+	  status=$$?; grep -v "^\[" $(CHECKS_DIR)/clock_report.log | grep -A30 "^clock report" ; exit $$status
+
+vt-report:
+	@mkdir -p $(CHECKS_DIR)
+	VT_ODB=$(VT_ODB) openroad -no_init -exit flow/report_vt.tcl > $(CHECKS_DIR)/vt_report.log 2>&1; \
+	  status=$$?; grep -A20 "^vt report" $(CHECKS_DIR)/vt_report.log; exit $$status
