@@ -110,13 +110,13 @@ A ring write, and a read of ``lattice_data``, takes one slot. ``tex_ready`` is l
 Register                                        Read by texels between    Written when the slot is in
 ==============================================  ========================  ===========================
 coefficients, ``ioff``, ``control.matrix_set``  S2 and S3                 S2
-``ooff``, both sets                             S4 and S5                 S4
+``ooff``, both sets                             S3 and S4                 S3
 ``control.lattice``                             S4 and S5                 S4
 ``lattice_data`` (SRAM write or read)           S5 and the SRAM           S5
 ``lattice_index``                               not read by texels        S5, with the data access
 ==============================================  ========================  ===========================
 
-Because the pipeline never stalls, no texel passes the slot. When the slot is in stage k, every texel ahead of it has already left stage k and used the old value, and every texel behind it reaches stage k after the write and uses the new one. A register may also be read one stage later, between stages k + 1 and k + 2, because the slot leaves an empty position between the last old texel and the first new one. A value needed later still is carried with the texel. Each texel carries its own matrix-set bit to S5 to select its output offsets, and its own lattice bit to S6 as address bit 7.
+Because the pipeline never stalls, no texel passes the slot. When the slot is in stage k, every texel ahead of it has already left stage k and used the old value, and every texel behind it reaches stage k after the write and uses the new one. A register may also be read one stage later, between stages k + 1 and k + 2, because the slot leaves an empty position between the last old texel and the first new one. A value needed later still is carried with the texel. Each texel selects its output offsets by its own matrix-set bit between S3 and S4 and carries the selected offsets to S5, which keeps the set select off the S4 to S5 path. It carries its own lattice bit to S6 as address bit 7.
 
 A lattice data access drives the SRAM inputs from the ring side in the cycle in which the slot is in S5. The bank reads the old or writes the new word at the edge between the last old texel's read and the first new texel's read. Read data returns from the cube path in S7. The command is answered after its last effect, when the slot has passed S5, or S7 for a data read.
 

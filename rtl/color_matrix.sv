@@ -69,7 +69,7 @@ module color_matrix (
   logic [15:0]             s3_tag;
   logic [2:0][WIDTH-1:0]   s4_sum;
   logic [2:0][WIDTH-1:0]   s4_carry;
-  logic                    s4_set;
+  logic [2:0][12:0]        s4_offset;
   logic [7:0]              s4_u;
   logic [7:0]              s4_v;
   logic [1:0]              s4_pos;
@@ -206,7 +206,7 @@ module color_matrix (
   always_ff @(posedge s4_matrix_clk) begin
     s4_sum <= tree_sum;
     s4_carry <= tree_carry;
-    s4_set <= s3_set;
+    s4_offset <= s3_set ? ooff_set1 : ooff_set0;
   end
 
   clock_gate u_s4_side_gate (
@@ -231,7 +231,7 @@ module color_matrix (
       logic [WIDTH-1:0] offset;
       logic [WIDTH-13:0] shifted;
 
-      offset = WIDTH'(signed'(s4_set ? ooff_set1[i] : ooff_set0[i])) << 12;
+      offset = WIDTH'(signed'(s4_offset[i])) << 12;
       shifted = (WIDTH-12)'((s4_sum[i] + s4_carry[i] + offset) >> 12);
       if (shifted[WIDTH-13]) begin
         clamped[i] = '0;

@@ -14,6 +14,7 @@ module core_registers (
   output logic             slot_request,
   input  logic             slot_take,
   input  logic             s2_slot,
+  input  logic             s3_slot,
   input  logic             s4_slot,
   input  logic             s5_slot,
 
@@ -257,6 +258,7 @@ module core_registers (
 
   // write strobes by stage
   logic write_s2;
+  logic write_s3;
   logic write_s4;
   logic write_s5;
   logic matrix_reg;
@@ -264,6 +266,7 @@ module core_registers (
   logic [3:0] matrix_field;
 
   assign write_s2 = (state == FLIGHT) & command_write & s2_slot;
+  assign write_s3 = (state == FLIGHT) & command_write & s3_slot;
   assign write_s4 = (state == FLIGHT) & command_write & s4_slot;
   assign write_s5 = (state == FLIGHT) & command_write & s5_slot;
 
@@ -290,7 +293,7 @@ module core_registers (
     logic [47:0]      field_value;
 
     assign input_write  = write_s2 & matrix_reg & (matrix_bank == 1'(s)) & (matrix_field < 4'd12);
-    assign output_write = write_s4 & matrix_reg & (matrix_bank == 1'(s)) & (matrix_field >= 4'd12);
+    assign output_write = write_s3 & matrix_reg & (matrix_bank == 1'(s)) & (matrix_field >= 4'd12);
 
     clock_gate u_gate_input (
       .clk       (clk),

@@ -98,6 +98,7 @@ module mamey_tex #(
   logic             ring_rdata_valid;
   logic [47:0]      ring_rdata;
   logic             s2_slot;
+  logic             s3_slot;
   logic             s4_slot;
   logic             s5_slot;
 
@@ -115,6 +116,7 @@ module mamey_tex #(
     .slot_request     (slot_request),
     .slot_take        (slot_take),
     .s2_slot          (s2_slot),
+    .s3_slot          (s3_slot),
     .s4_slot          (s4_slot),
     .s5_slot          (s5_slot),
     .coef             (coef),
@@ -229,9 +231,7 @@ module mamey_tex #(
     .ooff_set1   (ooff_set1),
     .matrix_set  (matrix_set),
     .lattice_sel (lattice_sel),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .s3_slot     (),
-    /* verilator lint_on PINCONNECTEMPTY */
+    .s3_slot     (s3_slot),
     .s4_slot     (s4_slot),
     .s5_valid    (s5_valid),
     .s5_slot     (s5_slot),
