@@ -61,7 +61,8 @@
       "+test=extremes",
       "+test=vectors",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=withdrawn +core_period_ns=40"
     ]
   },
   "spec": "doc/interface.rst",
