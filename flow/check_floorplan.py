@@ -331,6 +331,7 @@ def read_sites(paths):
 def netlist_area(path, masters, top):
     text = re.sub(r"/\*.*?\*/", "", read_text(path, "netlist"), flags=re.S)
     text = re.sub(r"//[^\n]*", "", text)
+    text = re.sub(r"\(\*.*?\*\)", "", text, flags=re.S)
     modules = {}
     for name, body in re.findall(r"\bmodule\s+(\\\S+|[\w$]+)(.*?)\bendmodule\b", text, re.S):
         instances = []

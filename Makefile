@@ -1,0 +1,113 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD := $(ROOT)/build/mamey_tex
+KEYS := $(BUILD)/keys
+LOGS := $(BUILD)/logs
+
+export FLOW_HOME ?= /opt/orfs/flow
+export NUM_CORES := 8
+export BUILD_DIR := $(BUILD)
+export SDC ?= $(ROOT)/constraints/func.sdc
+
+RTL := $(sort $(wildcard $(ROOT)/rtl/*.sv))
+SETUP := $(ROOT)/flow/setup.tcl
+
+# synthesis by ORFS
+# DONT_USE_CELLS goes on make's command line because the platform overwrites it. DFFHQx4 has
+# no scan twin, so flops map to DFFHQN, which the scan stage swaps for SDFH.
+ORFS_WORK := $(BUILD)/orfs
+ORFS_NETLIST := $(ORFS_WORK)/results/asap7/mamey_tex/base/1_2_yosys.v
+ORFS_ARGS := -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+  WORK_HOME=$(ORFS_WORK) \
+  FLOW_VARIANT=base \
+  SDC_FILE=$(SDC) \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+
+OPENROAD := openroad -no_init -exit
+
+# content keys
+# a stage runs again only when the content of one of its inputs has changed. each key is
+# rewritten only when its hash differs, so file dates alone never start a stage.
+define write_key
+	@mkdir -p $(KEYS)
+	@{ cd $(ROOT) && sha256sum $(patsubst $(ROOT)/%,%,$(1)); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: synth floorplan pdn scan place cts ci-flow clean FORCE
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/1_floorplan.odb
+pdn: $(BUILD)/2_pdn.odb
+scan: $(BUILD)/3_scan.odb
+place: $(BUILD)/4_place.odb
+cts: $(BUILD)/5_cts.odb
+
+# the netlist does not depend on the SDC (config.mk fixes ABC's period), so the SDC is left
+# out of its key and read first by the floorplan.
+$(KEYS)/synth.key: FORCE
+	$(call write_key,$(RTL) $(ROOT)/flow/config.mk,$(filter-out SDC_FILE=%,$(ORFS_ARGS)))
+
+$(BUILD)/synth.v: $(KEYS)/synth.key
+	@mkdir -p $(LOGS)
+	$(MAKE) $(ORFS_ARGS) clean_synth > $(LOGS)/synth.log 2>&1
+	$(MAKE) $(ORFS_ARGS) $(ORFS_NETLIST) >> $(LOGS)/synth.log 2>&1 || { tail -30 $(LOGS)/synth.log; exit 1; }
+	cp $(ORFS_NETLIST) $@
+	grep -E "Chip area for top module|cells$$" $(ORFS_WORK)/reports/asap7/mamey_tex/base/synth_stat.txt | tail -2
+
+# openroad stages
+# each stage reads the database before it and writes its own, with its log beside it.
+define stage
+$(KEYS)/$(1).key: $(2) FORCE
+	$$(call write_key,$(2) $(SETUP) $(ROOT)/flow/$(3).tcl $(SDC),)
+
+$(BUILD)/$(1).odb: $(KEYS)/$(1).key
+	@mkdir -p $(LOGS)
+	cd $(ROOT) && $(OPENROAD) flow/$(3).tcl > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
+	@grep -E "^(floorplan|scan|global placement|repair_design|threshold flavours|detailed placement|placement|clock tree)" $(LOGS)/$(1).log || true
+endef
+
+$(eval $(call stage,1_floorplan,$(BUILD)/synth.v,floorplan))
+$(eval $(call stage,2_pdn,$(BUILD)/1_floorplan.odb,pdn))
+$(eval $(call stage,3_scan,$(BUILD)/2_pdn.odb,scan))
+$(eval $(call stage,4_place,$(BUILD)/3_scan.odb,place))
+$(eval $(call stage,5_cts,$(BUILD)/4_place.odb,cts))
+
+# continuous integration
+# synthesis through placement, then the checks that must stop a landing: an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro and an unconnected supply.
+ci-flow: $(BUILD)/4_place.odb
+	cd $(ROOT) && $(OPENROAD) flow/check.tcl > $(LOGS)/check.log 2>&1 || { cat $(LOGS)/check.log | tail -40; echo "ci-flow: FAILED"; exit 1; }
+	@grep "^check" $(LOGS)/check.log
+	@echo "ci-flow: passed"
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+# later stages and the floorplan check
+include $(ROOT)/flow/route.mk
+include $(ROOT)/flow/checks.mk
+include $(ROOT)/tests/checks.mk
+
+# the landing test
+# The function checks need only the sources. The flow runs through placement, and the early
+# sign-off run and the floorplan check judge the placed database.
+SIGNOFF_CONFIG := signoff/mamey_tex.toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: ci model-check function-check early-check
+
+ci: model-check function-check ci-flow early-check check-floorplan check-floorplan-fault scan-shift scan-shift-fault xcheck xcheck-fault
+	@echo "ci: 11 passed, 0 failed"
+
+model-check:
+	cd $(ROOT) && python3 model/mamey_tex_model.py --check
+
+function-check:
+	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-function -j 8
+
+early-check: $(BUILD)/4_place.odb
+	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.odb --out $(SIGNOFF_OUT)/ci-early -j 8

@@ -1,0 +1,249 @@
+source [file dirname [info script]]/setup.tcl
+read_stage 4_place.odb
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set root [[$block findBTerm core_clk] getNet]
+
+# clock gates
+# the gates are SLVT like the tree buffers, which keeps the gated flops under the insertion cap.
+foreach inst [$block getInsts] {
+  if {[regexp {^(ICGx[0-9]+)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> cell]} {
+    $inst swapMaster [$db findMaster ${cell}_ASAP7_75t_SL]
+  }
+}
+
+# SRAM clock pins
+# the tree builder would put the eight SRAMs on a macro tree of their own, clocked well ahead
+# of the flops, so they are taken off the clock before the tree and hung on it afterwards.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    set pin [$inst findITerm clk]
+    if {[$pin getNet] ne $root} {
+      error "[$inst getName] is not clocked straight from core_clk"
+    }
+    $pin disconnect
+    lappend srams $inst
+  }
+}
+
+# local buffers for the ungated flops
+# the valid, slot and control flops on the free clock are spread over the whole die. left to
+# the tree builder they share a few long leaves and arrive 150 ps after the gated flops. they
+# are grouped instead in 36 um squares, each with an SLVT buffer at its centre, so that every
+# group is a small branch beside the clock gates.
+set square [expr {36 * $dbu}]
+set groups {}
+set ungated {}
+foreach iterm [$root getITerms] {
+  set inst [$iterm getInst]
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  dict lappend groups "[expr {$x / $square}] [expr {$y / $square}]" $iterm
+  lappend ungated [$inst getName]
+}
+set local 0
+dict for {key iterms} $groups {
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+  }
+  set x [expr {double($sum_x) / [llength $iterms] / $dbu}]
+  set y [expr {double($sum_y) / [llength $iterms] / $dbu}]
+  insert_buffer -net [$root getName] -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_SL \
+    -location [list $x $y] -buffer_name core_clk_local_$local -net_name core_clk_local_$local
+  incr local
+}
+detailed_placement
+puts "clock tree: $local local buffers for [llength $ungated] ungated flops"
+
+# tree
+# SLVT buffers of the x12 class drive the tree, and the clock wires are estimated on M5.
+# smaller buffers are left out because an x8 level cost 10 to 15 ps more than an x12f one.
+# the tree builder's own latency balancing is left out too (-no_insertion_delay). it misjudged
+# the branches below the gates by up to 90 ps and strung chains of 13 delay buffers in front
+# of the shallow ones, so the branches are balanced below from measured arrivals instead.
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_SL \
+  -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+  -sink_clustering_enable \
+  -balance_levels \
+  -no_insertion_delay \
+  -repair_clock_nets
+
+# SRAM clocks onto the register tree
+# each SRAM gets its own SLVT buffer beside its clock pin, fed from the net that feeds the
+# nearest local buffer of the ungated flops, so that it is balanced like any other branch.
+set sram 0
+foreach inst $srams {
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  foreach local [$block getInsts] {
+    if {![regexp {(^|/)core_clk_local_[^/]*$} [$local getName]]} {
+      continue
+    }
+    lassign [[$local findITerm A] getAvgXY] found local_x local_y
+    set distance [expr {abs($local_x - $x) + abs($local_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set feed [[$local findITerm A] getNet]
+    }
+  }
+  $pin connect $feed
+  insert_buffer -net [$feed getName] -load_pins [get_pins [$inst getName]/clk] -buffer_cell BUFx4_ASAP7_75t_SL \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name core_clk_sram_$sram -net_name core_clk_sram_$sram
+  puts [format "clock tree: %s fed from %s, %.1f um away" [$inst getName] [$feed getName] [expr {double($best) / $dbu}]]
+  incr sram
+}
+
+# branch balancing
+# every clock gate and local or SRAM buffer on core_clk roots a branch. each branch's mean arrival at
+# SS is brought up to the latest branch's by LVT buffers in front of its root, at most four
+# a round, with the arrivals measured again after each round.
+proc late_arrival {pin clock corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner path_clock]} {
+      continue
+    }
+    if {$path_corner eq $corner && $path_clock eq $clock && ($latest eq "" || [$path arrival] > $latest)} {
+      set latest [$path arrival]
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+proc branch_sinks {net} {
+  set sinks {}
+  if {$net eq "NULL"} {
+    return $sinks
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend sinks {*}[branch_sinks [[$inst findITerm Y] getNet]]
+    } elseif {[string match SDFH* $master] || $master eq "fakeram_256x64"} {
+      lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $sinks
+}
+
+set branches {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set input CLK
+    set output GCLK
+  } elseif {[regexp {(^|/)core_clk_(local|sram)_[^/]*$} [$inst getName]]} {
+    set input A
+    set output Y
+  } else {
+    continue
+  }
+  set sinks [branch_sinks [[$inst findITerm $output] getNet]]
+  if {[llength $sinks]} {
+    dict set branches [$inst getName] [list $input $sinks]
+  }
+}
+
+set_propagated_clock [all_clocks]
+set delays 0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_scene slow max
+  set means {}
+  dict for {name branch} $branches {
+    set times {}
+    foreach pin [lindex $branch 1] {
+      set arrival [late_arrival $pin core_clk slow]
+      if {$arrival ne ""} {
+        lappend times [expr {1e12 * $arrival}]
+      }
+    }
+    if {[llength $times]} {
+      dict set means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+  }
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set inserted 0
+  dict for {name mean} $means {
+    set count [expr {min(4, int(($target - $mean) / 16.0))}]
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      set pin [$inst findITerm [lindex [dict get $branches $name] 0]]
+      insert_buffer -net [[$pin getNet] getName] -load_pins [get_pins $name/[[$pin getMTerm] getName]] \
+        -buffer_cell BUFx2_ASAP7_75t_L -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name core_clk_delay_$delays -net_name core_clk_delay_$delays
+      incr delays
+      incr inserted
+    }
+  }
+  puts [format "clock tree: balancing round %d, target %.1f ps, %d delay buffers" $round $target $inserted]
+  if {!$inserted} {
+    break
+  }
+}
+
+detailed_placement
+check_placement
+
+# constraints again
+# the port budgets count from the mean arrival of the built tree, so the SDC is read again.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set setup [expr {1e12 * [sta::worst_slack_scene slow max]}]
+set total [expr {1e12 * [sta::total_negative_slack_scene_cmd slow max]}]
+set hold [expr {1e12 * [sta::worst_slack_scene fast min]}]
+puts [format "clock tree timing: setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps at FF" $setup $total $hold]
+
+# insertion delay and skew
+# every flop, clock gate and SRAM clock pin on core_clk at SS, against 350 ps and 80 ps.
+set sinks {}
+foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+  set arrival [late_arrival $pin core_clk slow]
+  if {$arrival ne ""} {
+    lappend sinks [list [get_full_name $pin] [expr {1e12 * $arrival}] [get_property [get_cells -of_objects $pin] ref_name]]
+  }
+}
+set sinks [lsort -real -index 1 $sinks]
+foreach kind {registers gates} {
+  set times {}
+  foreach item $sinks {
+    if {[string match ICG* [lindex $item 2]] == ($kind eq "gates")} {
+      lappend times [lindex $item 1]
+    }
+  }
+  puts [format "clock tree: %d %s on core_clk, insertion %.1f to %.1f ps at SS, skew %.1f ps" \
+    [llength $times] $kind [lindex $times 0] [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
+}
+foreach item [concat [lrange $sinks 0 4] [lrange $sinks end-4 end]] {
+  puts [format "  %7.1f ps  %s" [lindex $item 1] [lindex $item 0]]
+}
+report_clock_skew -setup
+report_cts
+
+global_connect
+write_db $build/5_cts.odb

@@ -1,0 +1,71 @@
+source [file dirname [info script]]/setup.tcl
+read_stage 6_route.odb
+
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+# fill
+# Plain fillers only, in each flavour, since a gap takes the implant of its neighbours. Decap
+# cells placed after routing can break spacing to the wires.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+
+# checks
+check_placement -verbose
+check_antennas -report_file $reports/antennas_final.rpt
+drt::check_drc -output_file $reports/final_drc.rpt
+set markers 0
+if {[file exists $reports/final_drc.rpt]} {
+  set markers [llength [regexp -all -inline {violation type:} [read [open $reports/final_drc.rpt]]]]
+}
+puts "finish: $markers router check markers"
+
+# database, DEF and netlist
+# Extraction drops the router's patches from the database, so both are written before it.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $build/final.v
+
+# parasitics
+# The platform has one set of extraction rules, so one SPEF serves both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+file delete mamey_tex.totCap
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/final.spef
+}
+
+# constraints of the built tree
+# The SDC sets port loads, which are timed wrongly until the SPEF is read again.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/final.spef
+}
+
+# timing
+foreach {corner label} {slow SS fast FF} {
+  set setup [expr {1e12 * [sta::worst_slack_scene $corner max]}]
+  set total [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner max]}]
+  set hold [expr {1e12 * [sta::worst_slack_scene $corner min]}]
+  set hold_total [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner min]}]
+  puts [format "finish timing %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+    $label $setup $total $hold $hold_total]
+}
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+report_checks -path_delay max -scenes slow -fields {slew capacitance fanout}
+report_checks -path_delay min -scenes fast -fields {slew capacitance fanout}
+report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
+report_clock_skew -setup
+report_clock_skew -hold
+report_design_area

@@ -1,0 +1,52 @@
+# routing, finishing and hand-off views
+# Included by the main Makefile after its own stages, whose BUILD, KEYS, LOGS, SETUP, SDC,
+# OPENROAD and write_key it uses. Each target runs again only when the content of an input
+# has changed.
+PYTHON ?= python3
+VIEWS := $(BUILD)/views
+
+.PHONY: route finish gds views
+
+route: $(BUILD)/6_route.odb
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+views: $(VIEWS)/mamey_tex.lef
+
+$(KEYS)/6_route.key: $(BUILD)/5_cts.odb FORCE
+	$(call write_key,$(BUILD)/5_cts.odb $(SETUP) $(ROOT)/flow/route.tcl $(SDC),)
+
+$(BUILD)/6_route.odb: $(KEYS)/6_route.key
+	@mkdir -p $(LOGS)
+	cd $(ROOT) && $(OPENROAD) flow/route.tcl > $(LOGS)/6_route.log 2>&1 || { tail -30 $(LOGS)/6_route.log; exit 1; }
+	@grep -E "^(clock tree|repair_design|timing repair|threshold flavours|global route|detailed route)" $(LOGS)/6_route.log || true
+	@grep -E "GRT-0018|DRT-0199" $(LOGS)/6_route.log | tail -2 || true
+
+$(KEYS)/final.key: $(BUILD)/6_route.odb FORCE
+	$(call write_key,$(BUILD)/6_route.odb $(SETUP) $(ROOT)/flow/finish.tcl $(SDC),)
+
+$(BUILD)/final.odb: $(KEYS)/final.key
+	@mkdir -p $(LOGS)
+	cd $(ROOT) && $(OPENROAD) flow/finish.tcl > $(LOGS)/final.log 2>&1 || { tail -30 $(LOGS)/final.log; exit 1; }
+	@grep -E "^finish" $(LOGS)/final.log || true
+
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
+
+$(KEYS)/gds.key: $(BUILD)/final.def FORCE
+	$(call write_key,$(BUILD)/final.def $(ROOT)/flow/gds.py,)
+
+$(BUILD)/final.gds: $(KEYS)/gds.key
+	@mkdir -p $(LOGS)
+	cd $(ROOT) && $(PYTHON) flow/gds.py --def $(BUILD)/final.def --out $@ > $(LOGS)/gds.log 2>&1 || { tail -30 $(LOGS)/gds.log; exit 1; }
+	@grep -E "^gds" $(LOGS)/gds.log
+
+# One openroad session a Liberty corner, and one for the abstract, netlist and SDC.
+$(KEYS)/views.key: $(BUILD)/final.odb $(BUILD)/final.spef FORCE
+	$(call write_key,$(BUILD)/final.odb $(BUILD)/final.spef $(ROOT)/flow/views.tcl $(SDC),)
+
+$(VIEWS)/mamey_tex.lef: $(KEYS)/views.key
+	@mkdir -p $(LOGS) $(VIEWS)
+	for view in slow fast abstract; do \
+	  cd $(ROOT) && VIEW=$$view $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$view.log 2>&1 || { tail -30 $(LOGS)/views_$$view.log; exit 1; }; \
+	done
+	cp $(BUILD)/final.spef $(VIEWS)/mamey_tex.spef
+	@grep -h "^views" $(LOGS)/views_slow.log $(LOGS)/views_fast.log
