@@ -1,0 +1,90 @@
+Runs
+====
+
+Every run is the full design at WEIGHT_BITS 9, on 8 threads. Setup is at SS and hold at FF, from placement parasitics with the flow SDC (5% OCV, 27 ps setup and 8 ps hold uncertainty), ideal clocks before the tree and propagated after it. Cells exclude taps, end caps and the eight macros. Overflow is the global placer's density overflow and its routability congestion. No run has been routed yet, so DRC counts are not available.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Cells
+     - Std-cell area (um2)
+     - SLVT
+   * - r1
+     - 06:11
+     - detailed placement
+     - +34.7
+     - 0
+     - -0.2
+     - 0.0997 / 0.947
+     - 42,461
+     - 5,811
+     - 31.2%
+   * - r1
+     - 06:11
+     - trial tree, stock
+     - -168.5
+     - -1,183.9
+     - -225.1
+     -
+     -
+     -
+     -
+   * - r2
+     - 06:15
+     - detailed placement
+     - +19.8
+     - 0
+     - -0.1
+     -
+     - 42,508
+     - 5,814
+     - 25.0%
+   * - r3
+     - 06:47
+     - detailed placement
+     - +14.3
+     - 0
+     - -0.1
+     - 0.0992 / 0.947
+     - 42,961
+     - 5,852
+     - 25.0%
+   * - r3
+     - 06:47
+     - trial tree, balanced
+     - -38.0
+     - -792.2
+     - -78.8
+     -
+     -
+     -
+     -
+   * - r5
+     - 08:01
+     - detailed placement
+     - +8.6
+     - 0
+     - -0.1
+     - 0.099 / 0.94
+     - 42,884
+     - 
+     - 25.0%
+   * - r5
+     - 08:01
+     - trial tree, balanced
+     - -48.1
+     - -3,078
+     - -67.6
+     -
+     - 43,995
+     -
+     - 26.2%
+
+Records: ``r1_placement.rst`` (first placement and the SLVT share), ``r3_clock_tree.rst`` (the trial tree against review finding R3), ``size.rst`` (the cell counts behind WEIGHT_BITS).

@@ -1,0 +1,57 @@
+# MAMEY-TEX
+
+MAMEY-TEX is the 3D-LUT color-mapping YUV sampler of one GPU texture unit. It takes one 10-bit 4:2:0 texel per cycle from the texture cache, reconstructs the chroma, converts it to 12-bit RGB with a BT.709 or BT.2020 matrix, maps the color through a 9x9x9 lattice held in eight parity-banked SRAMs with tetrahedral interpolation, and filters each 2x2 quad into a 16-bit RGB sample for the shader core. Software loads the matrix and the lattice over a register ring on its own 100 MHz clock. The block is one flat ASAP7 layout at 1.1 GHz with eight fakeram_256x64 macros.
+
+![Placed block after the trial clock tree, run r5](runs/r5_cts.jpg)
+
+The picture shows run r5 after the trial clock tree: the two rows of four SRAM banks with their two pin channels in the middle, the input, upsampler and matrix logic to the north, and the interpolator, filter and sample queue to the south.
+
+## Targets and results
+
+The block is **not signed off**. It has been taken through placement and a trial clock tree at the real clock; routing and the full sign-off run are the next work. Figures are from the run named in each row, at the SS corner (0.63 V, 100 C) with 5% OCV unless stated.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| core clock period | 909 ps | placed WNS +8.6 ps, TNS 0 (placement parasitics, ideal clock) | r5 placement |
+| setup after the trial tree | 0 ps | -48.1 ps before any post-tree repair | r5 trial tree |
+| hold at FF | 0 ps | -67.6 ps before hold repair | r5 trial tree |
+| core clock insertion delay | at most 350 ps | 270.3 to 332.8 ps | r5 trial tree, `make clock-report` |
+| core clock skew (flops and SRAM clock pins) | at most 80 ps | 62.5 ps | r5 trial tree |
+| SLVT share of instances | at most 28% | 25.0% placed, 26.2% after the tree | r5, `make vt-report` |
+| starting utilization | 54% | 53.8% | r5 floorplan |
+| placed cells | about 50,000 | 42,884 placed, 43,995 with the tree | r5 |
+| texel throughput | 1 per cycle | 1000 texels and 250 samples per 1000 cycles | bench `test=workload` |
+| quad latency, first texel to sample | at most 22 cycles | 17 cycles | bench `test=workload` |
+| texel bus input delay, sample bus output delay, ring ports | 410 ps, 365 ps, 5 ns | in the SDC; constraints judged by `signoff --early` | r4 placement |
+| static IR drop per rail | at most 3% | not measured yet | |
+| DRC, LVS, antennas | clean | not run yet | |
+
+What is closed: the RTL at full size, the bench (every run passes, mutants 29 of 30 and 20 of 20 caught), the constraints, the floorplan, the power grid, scan with nine chains, placement at the target clock, and a clock tree within its insertion and skew limits. What is open: timing repair after the tree, routing, extraction, the whole sign-off run in both modes, IR drop, DRC and LVS, coverage, RTL freeze, and the kit-update ECO. The open items of the sign-off command stand in `signoff/pending` and `tb/pending`.
+
+## Using the repository
+
+The test command is `make ci`. It runs, from a clean checkout:
+
+- `make model-check`: the reference model's format and known-answer checks;
+- `signoff run signoff/mamey_tex.toml --only lock,design,bench,mutants`;
+- `make ci-flow`: ORFS synthesis and the project's stages through detailed placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply;
+- `signoff run signoff/mamey_tex.toml --early build/mamey_tex/4_place.odb`;
+- `make check-floorplan` and its fault test, `make scan-shift` and `make xcheck` with their fault tests.
+
+Other targets: `make synth floorplan pdn scan place cts route finish gds views`, and `make clock-report` and `make vt-report`. Every stage writes its database under `build/mamey_tex/` and reruns only when the content of an input changes. `build/` may be a link to a cache folder.
+
+Tools the project needs, as installed on the build machine: the `signoff` sign-off command, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog, KLayout and Python 3. Only `signoff` judges sign-off. The project's own scripts cover what it does not measure: the scan shift simulation, the four-state reset check, clock insertion and skew, the SLVT share and the floorplan targets.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, top `mamey_tex` |
+| `tb/` | self-checking top-level testbench and its run list |
+| `model/` | bit-exact reference model in Python |
+| `tests/` | generated vector cases (`tests/gen_cases.py`), floorplan fault case, scan shift and four-state checks |
+| `constraints/` | `func.sdc` and `shift.sdc` |
+| `flow/` | ORFS synthesis settings and the project's Tcl stages |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | design plan, interface specification, design review and integration notes |
+| `runs/` | run table, run records and layout pictures |
