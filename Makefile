@@ -107,7 +107,7 @@ model-check:
 	cd $(ROOT) && python3 model/mamey_tex_model.py --check
 
 function-check:
-	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-function -j 8
+	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function -j 8
 
 early-check: $(BUILD)/4_place.odb
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.odb --out $(SIGNOFF_OUT)/ci-early -j 8

@@ -33,7 +33,7 @@ What is closed: the RTL at full size, the bench (every run passes, mutants 29 of
 The test command is `make ci`. It runs, from a clean checkout:
 
 - `make model-check`: the reference model's format and known-answer checks;
-- `signoff run signoff/mamey_tex.toml --only lock,design,bench,mutants`;
+- `signoff run signoff/mamey_tex.toml --only lock,design,bench,coverage,mutants`;
 - `make ci-flow`: ORFS synthesis and the project's stages through detailed placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply;
 - `signoff run signoff/mamey_tex.toml --early build/mamey_tex/4_place.odb`;
 - `make check-floorplan` and its fault test, `make scan-shift` and `make xcheck` with their fault tests.
