@@ -20,8 +20,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R2
      - A command held across a core reset is executed again after it at the cleared lattice index, so a write meant for lattice 1 lands on vertex (0, 0, 0) of the lattice in use.
      - serious
-     - A request already high when a core reset ends is answered busy and not applied. The reset clears the lattice index, and software rewrites it.
-     - ``test=core_reset``, with a reset in each handshake phase of a lattice write and the lattice read back
+     - A request already high when a core reset ends is answered busy and not applied. The reset clears the lattice index, and software rewrites it. The testbench then found the same fault for a write that the ring node held when the reset began but raised to the core side only after it ended, so a data access after a core reset is now answered busy until the index has been written.
+     - ``test=core_reset``, with a reset in each handshake phase of a lattice write and the lattice read back; ``test=ring`` checks the busy answer before the first index write
    * - R3
      - Clock gates on every stage put gated flops at 350 to 380 ps of insertion against the cap of 350 ps, or leave about 150 ps of skew against 80 ps.
      - serious

@@ -8,25 +8,25 @@ The picture shows run r5 after the trial clock tree: the two rows of four SRAM b
 
 ## Targets and results
 
-The block is **not signed off**. It has been taken through placement and a trial clock tree at the real clock; routing and the full sign-off run are the next work. Figures are from the run named in each row, at the SS corner (0.63 V, 100 C) with 5% OCV unless stated.
+The block is **not signed off**. It has been taken through placement, the clock tree, timing repair and global routing at the real clock. Detailed routing of run r5 was still running when this was written, and the full sign-off run in both modes has not been made. Figures are from the run named in each row, at the SS corner (0.63 V, 100 C) with 5% OCV unless stated.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | core clock period | 909 ps | placed WNS +8.6 ps, TNS 0 (placement parasitics, ideal clock) | r5 placement |
-| setup after the trial tree | 0 ps | -48.1 ps before any post-tree repair | r5 trial tree |
-| hold at FF | 0 ps | -67.6 ps before hold repair | r5 trial tree |
+| setup after the tree and repair | 0 ps, with about 20 ps kept for the kit update | +11.5 ps at global route after repair (-48.1 ps straight after the tree) | r5 routing stage |
+| hold at FF | 0 ps | +7.7 ps at global route after repair (-67.6 ps straight after the tree) | r5 routing stage |
 | core clock insertion delay | at most 350 ps | 270.3 to 332.8 ps | r5 trial tree, `make clock-report` |
 | core clock skew (flops and SRAM clock pins) | at most 80 ps | 62.5 ps | r5 trial tree |
-| SLVT share of instances | at most 28% | 25.0% placed, 26.2% after the tree | r5, `make vt-report` |
+| SLVT share of instances | at most 28% | 25.0% placed, 26.2% after the tree, 24.0% after repair | r5, `make vt-report` |
 | starting utilization | 54% | 53.8% | r5 floorplan |
-| placed cells | about 50,000 | 42,884 placed, 43,995 with the tree | r5 |
+| placed cells | about 50,000 | 42,884 placed, 43,995 with the tree, 48,213 after post-tree repair | r5 |
 | texel throughput | 1 per cycle | 1000 texels and 250 samples per 1000 cycles | bench `test=workload` |
 | quad latency, first texel to sample | at most 22 cycles | 17 cycles | bench `test=workload` |
 | texel bus input delay, sample bus output delay, ring ports | 410 ps, 365 ps, 5 ns | in the SDC; constraints judged by `signoff --early` | r4 placement |
 | static IR drop per rail | at most 3% | not measured yet | |
 | DRC, LVS, antennas | clean | not run yet | |
 
-What is closed: the RTL at full size, the bench (every run passes, mutants 29 of 30 and 20 of 20 caught), the constraints, the floorplan, the power grid, scan with nine chains, placement at the target clock, and a clock tree within its insertion and skew limits. What is open: timing repair after the tree, routing, extraction, the whole sign-off run in both modes, IR drop, DRC and LVS, coverage, RTL freeze, and the kit-update ECO. The open items of the sign-off command stand in `signoff/pending` and `tb/pending`.
+What is closed: the RTL at full size, the bench (every run passes, mutants 29 of 30 and 20 of 20 caught), the constraints, the floorplan, the power grid, scan with nine chains, placement at the target clock, and a clock tree within its insertion and skew limits. What is open: detailed routing, extraction, the whole sign-off run in both modes, IR drop, DRC and LVS, coverage, RTL freeze, and the kit-update ECO. The sign-off command has judged lock, design, bench, coverage (lines 99.6%, branches 98.2%), mutants, crossings (on a test database) and, on the placed database, the constraints and taps; nothing else has run yet, so `signoff/pending` and `tb/pending` are empty.
 
 ## Using the repository
 
@@ -55,3 +55,11 @@ Tools the project needs, as installed on the build machine: the `signoff` sign-o
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | design plan, interface specification, design review and integration notes |
 | `runs/` | run table, run records and layout pictures |
+
+## Known weaknesses
+
+- Mutant 29 of the sign-off draw, an AND of two bits of the filter weight, survives. The two bits are never set together, since a weight is at most 65536, so no input can catch it.
+- With a core clock many times slower than specified (60 ns) and a short ring reset, the next ring request could take the withdrawn command's acknowledge as its own answer. At the specified clocks the acknowledge is gone long before the ring reset window ends, so this cannot occur in use; the `test=withdrawn` run holds the reset long enough at 40 ns.
+- The colour matrix and the quad filter each write out the same carry-save tree. A shared module was tried, but with hierarchical synthesis it kept a boundary that cost 16% more standard-cell area, so the two copies stay.
+- The RTL instantiates the RVT clock gate cell; the clock tree stage swaps the gates to SLVT.
+- The fakeram_256x64 macro has no GDS in the kit, so each SRAM is an empty cell in the GDS and layout checks of the stream cannot see the SRAM boundary.
