@@ -59,7 +59,11 @@ set channel 15.12
 set macro_width 16.72
 set macro_height 42.0
 set block_width [expr {4 * $macro_width + 2 * $channel}]
-set block_height [expr {2 * $macro_height}]
+# the rows stand 1.2 um apart, which puts the north row on the 2.16 um grid too. abutted rows
+# left the lowest pin of each north bank (rd_out[0], 48 nm above its edge) too close to the
+# obstruction of the bank below, and the router left an M4 spacing marker at each of four.
+set row_gap 1.2
+set block_height [expr {2 * $macro_height + $row_gap}]
 set block_x [expr {round(($die_width - $block_width) / 2 / 0.432) * 0.432}]
 set block_y [expr {round(($die_height - $block_height) / 2 / 2.16) * 2.16}]
 set column_x [list \
@@ -76,7 +80,7 @@ foreach inst $macros {
   }
   dict set banks $bank $inst
   set column [expr {$bank % 4}]
-  set row_y [expr {$bank < 4 ? $block_y + $macro_height : $block_y}]
+  set row_y [expr {$bank < 4 ? $block_y + $macro_height + $row_gap : $block_y}]
   place_macro -macro_name [$inst getName] \
     -location [list [lindex $column_x $column] $row_y] \
     -orientation [lindex $column_orient $column]

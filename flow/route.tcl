@@ -150,6 +150,7 @@ detailed_route \
   -output_drc $reports/route_drc.rpt \
   -drc_report_iter_step 10 \
   -verbose 1
+puts "detailed route: [detailed_route_num_drvs] violations"
 check_antennas -report_file $reports/antennas_drt.rpt
 report_stage "detailed route" -global_routing
 
