@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run is the full design at WEIGHT_BITS 9, on 8 threads. Setup is at SS and hold at FF, from placement parasitics with the flow SDC (5% OCV, 27 ps setup and 8 ps hold uncertainty), ideal clocks before the tree and propagated after it. Cells exclude taps, end caps and the eight macros. Overflow is the global placer's density overflow and its routability congestion. No run has been routed yet, so DRC counts are not available.
+Every run is the full design at WEIGHT_BITS 9, on 8 threads. Setup is at SS and hold at FF, from placement parasitics with the flow SDC (5% OCV, 27 ps setup and 8 ps hold uncertainty), ideal clocks before the tree and propagated after it. Cells exclude taps, end caps and the eight macros. Overflow is the global placer's density overflow and its routability congestion. DRC is the detailed router's marker count.
 
 .. list-table::
    :header-rows: 1
@@ -13,6 +13,7 @@ Every run is the full design at WEIGHT_BITS 9, on 8 threads. Setup is at SS and 
      - TNS (ps)
      - Hold (ps)
      - Overflow
+     - DRC
      - Cells
      - Std-cell area (um2)
      - SLVT
@@ -23,6 +24,7 @@ Every run is the full design at WEIGHT_BITS 9, on 8 threads. Setup is at SS and 
      - 0
      - -0.2
      - 0.0997 / 0.947
+     - -
      - 42,461
      - 5,811
      - 31.2%
@@ -33,6 +35,7 @@ Every run is the full design at WEIGHT_BITS 9, on 8 threads. Setup is at SS and 
      - -1,183.9
      - -225.1
      -
+     - -
      -
      -
      -
@@ -43,6 +46,7 @@ Every run is the full design at WEIGHT_BITS 9, on 8 threads. Setup is at SS and 
      - 0
      - -0.1
      -
+     - -
      - 42,508
      - 5,814
      - 25.0%
@@ -53,6 +57,7 @@ Every run is the full design at WEIGHT_BITS 9, on 8 threads. Setup is at SS and 
      - 0
      - -0.1
      - 0.0992 / 0.947
+     - -
      - 42,961
      - 5,852
      - 25.0%
@@ -63,6 +68,7 @@ Every run is the full design at WEIGHT_BITS 9, on 8 threads. Setup is at SS and 
      - -792.2
      - -78.8
      -
+     - -
      -
      -
      -
@@ -73,6 +79,7 @@ Every run is the full design at WEIGHT_BITS 9, on 8 threads. Setup is at SS and 
      - 0
      - -0.1
      - 0.099 / 0.94
+     - -
      - 42,884
      - 
      - 25.0%
@@ -83,8 +90,34 @@ Every run is the full design at WEIGHT_BITS 9, on 8 threads. Setup is at SS and 
      - -3,078
      - -67.6
      -
+     - -
      - 43,995
      -
      - 26.2%
 
-Records: ``r1_placement.rst`` (first placement and the SLVT share), ``r3_clock_tree.rst`` (the trial tree against review finding R3), ``size.rst`` (the cell counts behind WEIGHT_BITS).
+   * - d1
+     - 06:47
+     - detailed route
+     - +10.2
+     - 0
+     - +2.6
+     - 0 (global route)
+     - 4
+     - 48,799
+     -
+     - 23.7%
+   * - r5
+     - 08:01
+     - global route, repaired
+     - +11.5
+     - 0
+     - +7.7
+     - 0 (global route)
+     - -
+     - 48,551
+     -
+     - 23.9%
+
+Run d1 ended with 4 router markers (M4 spacing at the abutted macro rows); r5 was stopped in detailed routing. Neither has extracted timing.
+
+Records: ``d1_route.rst`` (the first detailed route and its four markers), ``r5_route.rst`` (the routing stage on the current RTL), ``r1_placement.rst`` (first placement and the SLVT share), ``r3_clock_tree.rst`` (the trial tree against review finding R3), ``size.rst`` (the cell counts behind WEIGHT_BITS).

@@ -1,0 +1,55 @@
+d1: first detailed route
+========================
+
+The first detailed route ran on a development copy of the clock tree database of 07:34, whose RTL predates the last colour matrix change (the output offsets were then selected between S4 and S5). It is the full design and the full floorplan, and it served to bring up the routing stage. Figures are at SS for setup and FF for hold, from global-route parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Cells
+     - SLVT
+   * - clock tree, as read
+     - -49.4
+     - -1,104.0
+     - -90.8
+     - 44,258
+     - 26.1%
+   * - timing repair on placement parasitics
+     - +11.1
+     - 0
+     - +3.4
+     - 48,565
+     - 23.8%
+   * - global route
+     - -18.3
+     - -473.9
+     - -3.2
+     -
+     -
+   * - repair on global-route parasitics
+     - +10.2
+     - 0
+     - +2.6
+     - 48,799
+     - 23.7%
+   * - detailed route
+     - +10.2
+     - 0
+     - +2.6
+     -
+     -
+
+Global routing had no overflow at 335,972 um of wire with layer adjustments of 0.50 on M2, 0.35 on M3, 0.25 on M4 and M5 and 0.20 on M6 and M7. Antenna checks found nothing, which is expected because the technology LEF states no antenna rules. The routing stage took about 2 h 50 min on 8 threads, beside other runs. Detailed routing went from 8,108 markers after its first pass to 21 after its fourth iteration and ended after its 60th with four left::
+
+   [INFO DRT-0199]   Number of violations = 4.
+   violation type: Metal Spacing
+     srcs: inst:u_lattice_gather/g_bank\[5\].u_bank/u_ram net:u_lattice_gather/bank_data\[48\]
+     bbox = (68.1280, 65.7600) - (68.1520, 65.8080) on Layer M4
+
+Each of the four lies at the line where the two macro rows abutted, on the lowest read-data pin of a north bank (``rd_out[0]``, 48 nm above its edge) against the obstruction of the south bank below it. The count stood at four or five from the sixth iteration on, so more iterations would not have cleared them. The floorplan now stands the rows 1.2 um apart, which also puts the north row on the 2.16 um pin grid. No run has been routed with that floorplan yet.
+
+The finishing stage on this database was stopped once by the kernel's out-of-memory killer, in the router's own checker at 30 GB while another detailed route held 17 GB; it was started again alone. The timing above is not from extracted parasitics, and no sign-off run has been made on this database.
