@@ -8,7 +8,7 @@ The picture shows run r5 after the trial clock tree: the two rows of four SRAM b
 
 ## Targets and results
 
-The block is **not signed off**. It has been taken through placement, the clock tree, timing repair and global routing at the real clock. Detailed routing of run r5 was still running when this was written, and the full sign-off run in both modes has not been made. Figures are from the run named in each row, at the SS corner (0.63 V, 100 C) with 5% OCV unless stated.
+The block is **not signed off**. It has been taken through placement, the clock tree, timing repair and global routing at the real clock (run r5), and one development run (d1, on the RTL before the last colour matrix change) through detailed routing. The full sign-off run in both modes has not been made. Figures are from the run named in each row, at the SS corner (0.63 V, 100 C) with 5% OCV unless stated.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -24,7 +24,9 @@ The block is **not signed off**. It has been taken through placement, the clock 
 | quad latency, first texel to sample | at most 22 cycles | 17 cycles | bench `test=workload` |
 | texel bus input delay, sample bus output delay, ring ports | 410 ps, 365 ps, 5 ns | in the SDC; constraints judged by `signoff --early` | r4 placement |
 | static IR drop per rail | at most 3% | not measured yet | |
-| DRC, LVS, antennas | clean | not run yet | |
+| router markers after detailed routing | 0 | 4 (M4 spacing at the abutted macro rows, floorplan changed since) | d1, `runs/d1_route.rst` |
+| antennas | 0 | 0 (the technology LEF states no antenna rules) | d1 |
+| KLayout DRC and LVS | clean | not run yet | |
 
 What is closed: the RTL at full size, the bench (every run passes, mutants 29 of 30 and 20 of 20 caught), the constraints, the floorplan, the power grid, scan with nine chains, placement at the target clock, and a clock tree within its insertion and skew limits. What is open: detailed routing, extraction, the whole sign-off run in both modes, IR drop, DRC and LVS, coverage, RTL freeze, and the kit-update ECO. The sign-off command has judged lock, design, bench, coverage (lines 99.6%, branches 98.2%), mutants, crossings (on a test database) and, on the placed database, the constraints and taps; nothing else has run yet, so `signoff/pending` and `tb/pending` are empty.
 
