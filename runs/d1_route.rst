@@ -52,4 +52,10 @@ Global routing had no overflow at 335,972 um of wire with layer adjustments of 0
 
 Each of the four lies at the line where the two macro rows abutted, on the lowest read-data pin of a north bank (``rd_out[0]``, 48 nm above its edge) against the obstruction of the south bank below it. The count stood at four or five from the sixth iteration on, so more iterations would not have cleared them. The floorplan now stands the rows 1.2 um apart, which also puts the north row on the 2.16 um pin grid. No run has been routed with that floorplan yet.
 
-The finishing stage on this database was stopped once by the kernel's out-of-memory killer, in the router's own checker at 30 GB while another detailed route held 17 GB; it was started again alone. The timing above is not from extracted parasitics, and no sign-off run has been made on this database.
+The finishing stage on this database was stopped once by the kernel's out-of-memory killer, in the router's own checker at 30 GB while another detailed route held 17 GB, and was started again alone. After filler insertion it reported, with OpenRCX parasitics read at each corner::
+
+   finish: 475 router check markers
+   finish timing SS: setup WNS 21.2 ps, TNS 0.0 ps, hold WNS -5.4 ps, TNS -6.7 ps
+   finish timing FF: setup WNS 272.8 ps, TNS 0.0 ps, hold WNS -5.3 ps, TNS -8.7 ps
+
+The 475 markers of the stand-alone checker are 312 end-of-line keep-out, 86 metal spacing, 36 corner spacing, 34 end-of-line spacing and 7 minimum width, 279 of them on M2 and 146 on M3. The detailed router itself had ended with four, so most of them come either from the fillers placed after routing or from the checker's tile edges, which the sign-off routing check leaves out; that has not been told apart yet. Extracted setup at SS has 21.2 ps of margin, and hold misses by 5.4 ps at both corners, so the next routing run needs a larger hold margin in the repair after global routing. No sign-off run has been made on this database. ``d1_final.jpg`` is the finished layout with its wires.
