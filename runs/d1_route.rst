@@ -59,3 +59,27 @@ The finishing stage on this database was stopped once by the kernel's out-of-mem
    finish timing FF: setup WNS 272.8 ps, TNS 0.0 ps, hold WNS -5.3 ps, TNS -8.7 ps
 
 The 475 markers of the stand-alone checker are 312 end-of-line keep-out, 86 metal spacing, 36 corner spacing, 34 end-of-line spacing and 7 minimum width, 279 of them on M2 and 146 on M3. The detailed router itself had ended with four, so most of them come either from the fillers placed after routing or from the checker's tile edges, which the sign-off routing check leaves out; that has not been told apart yet. Extracted setup at SS has 21.2 ps of margin, and hold misses by 5.4 ps at both corners, so the next routing run needs a larger hold margin in the repair after global routing. No sign-off run has been made on this database. ``d1_final.jpg`` is the finished layout with its wires.
+
+Sign-off checks on d1
+---------------------
+
+The sign-off command was run on this database with a scratch copy of the configuration whose files point at it, in two parts (``--only placement,macros,grid,routing,antenna`` and ``--only timing``). Its own lines::
+
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       7 of 7 items passed
+   FAIL  routing      5 of 6 items passed
+         fail rules/Metal_Spacing/M4: 4 ... inst:u_lattice_gather/g_bank[4].u_bank/u_ram and u_lattice_gather/bank_data[0] at 52.996 65.784 um
+   N/A   antenna      the kit has no antenna rules
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        30 of 36 items passed
+         fail hold/func/SS: -0.005376 ns ... u_lattice_gather/s6_u[4]$_DFF_P_/QN to u_color_matrix/s4_v[2]$_DFF_P_/SI; 4 of 8597 endpoints miss
+   PASS  corners      11 of 11 items passed
+   PASS  constrained  19 of 19 items passed
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/TT: 93.751 ps (at most 60), u_tetrahedral_interpolator/s8_tag[12]$_DFF_P_/CLK; 68 of 4050 pins over
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          21 of 21 items passed
+
+The sign-off routing check sees only the router's four markers, so the 475 of the stand-alone checker were its tile-edge markers. Setup passes in both modes at every corner. Hold misses by up to 5.4 ps on three to five scan-input endpoints, where one chain's flop feeds the next flop's SI across a short wire; the next run repairs hold with a larger margin. The clock slew limit of 60 ps at TT fails on 68 of 4,050 clock pins, at most 93.8 ps, on leaves of the trial tree that carry too many sinks. Not run on d1: function, logic, power, IR drop, DRC and LVS.

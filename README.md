@@ -24,7 +24,9 @@ The block is **not signed off**. It has been taken through placement, the clock 
 | quad latency, first texel to sample | at most 22 cycles | 17 cycles | bench `test=workload` |
 | texel bus input delay, sample bus output delay, ring ports | 410 ps, 365 ps, 5 ns | in the SDC; constraints judged by `signoff --early` | r4 placement |
 | static IR drop per rail | at most 3% | not measured yet | |
-| router markers after detailed routing | 0 | 4 (M4 spacing at the abutted macro rows, floorplan changed since) | d1, `runs/d1_route.rst` |
+| router markers after detailed routing | 0 | 4 (M4 spacing at the abutted macro rows, floorplan changed since); the sign-off routing check sees the same four | d1, `runs/d1_route.rst` |
+| extracted setup and hold, both modes, SS, TT and FF | 0 ps | setup met (+21.2 ps at SS); hold -5.4 ps on 3 to 5 scan-input endpoints | d1, sign-off timing check |
+| clock pin slew at TT | at most 60 ps | 93.8 ps on 68 of 4,050 pins | d1, sign-off clocks check |
 | antennas | 0 | 0 (the technology LEF states no antenna rules) | d1 |
 | KLayout DRC and LVS | clean | not run yet | |
 
