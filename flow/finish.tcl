@@ -16,14 +16,10 @@ filler_placement $fillers
 global_connect
 
 # checks
+# The router's own checker runs in a session of its own on final.odb (flow/drc.tcl), since it
+# took 35 GB on this block and the extraction below would stack on top of it.
 check_placement -verbose
 check_antennas -report_file $reports/antennas_final.rpt
-drt::check_drc -output_file $reports/final_drc.rpt
-set markers 0
-if {[file exists $reports/final_drc.rpt]} {
-  set markers [llength [regexp -all -inline {violation type:} [read [open $reports/final_drc.rpt]]]]
-}
-puts "finish: $markers router check markers"
 
 # database, DEF and netlist
 # Extraction drops the router's patches from the database, so both are written before it.

@@ -21,13 +21,16 @@ $(BUILD)/6_route.odb: $(KEYS)/6_route.key
 	@grep -E "^(clock tree|repair_design|timing repair|threshold flavours|global route|detailed route)" $(LOGS)/6_route.log || true
 	@grep -E "GRT-0018|DRT-0199" $(LOGS)/6_route.log | tail -2 || true
 
+# The router's check runs in a second session, since it needs 35 GB on its own.
 $(KEYS)/final.key: $(BUILD)/6_route.odb FORCE
-	$(call write_key,$(BUILD)/6_route.odb $(SETUP) $(ROOT)/flow/finish.tcl $(SDC),)
+	$(call write_key,$(BUILD)/6_route.odb $(SETUP) $(ROOT)/flow/finish.tcl $(ROOT)/flow/drc.tcl $(SDC),)
 
 $(BUILD)/final.odb: $(KEYS)/final.key
 	@mkdir -p $(LOGS)
 	cd $(ROOT) && $(OPENROAD) flow/finish.tcl > $(LOGS)/final.log 2>&1 || { tail -30 $(LOGS)/final.log; exit 1; }
 	@grep -E "^finish" $(LOGS)/final.log || true
+	cd $(ROOT) && $(OPENROAD) flow/drc.tcl > $(LOGS)/final_drc.log 2>&1 || { tail -30 $(LOGS)/final_drc.log; exit 1; }
+	@grep -E "^drc" $(LOGS)/final_drc.log
 
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
 

@@ -90,11 +90,13 @@ report_stage "repair_design" -placement
 
 # setup and hold repair
 # Hold buffers come from LVT and RVT only. They need delay, not speed, and SLVT ones would
-# eat the SLVT share. The 10 ps of hold margin covers the block's hold loss in flat timing.
+# eat the SLVT share. The hold margin of 20 ps covers the 15 ps that extracted hold lost
+# against the global-route estimate on the first routed run, and the block's hold loss in
+# flat timing.
 repair_timing -setup -setup_margin 10 -repair_tns 100
 set fast_cells [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $fast_cells
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
 unset_dont_use $fast_cells
 set_dont_use $dont_use
 limit_slvt 0.27
@@ -124,7 +126,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
 set_dont_use $fast_cells
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
 unset_dont_use $fast_cells
 set_dont_use $dont_use
 limit_slvt 0.27
@@ -138,7 +140,7 @@ check_placement
 repair_antennas -iterations 3
 check_antennas -report_file $reports/antennas_grt.rpt
 
-# Detailed routing takes about an hour, so it does not start on a setup miss that routing
+# Detailed routing takes hours on this block, so it does not start on a setup miss that routing
 # will not close.
 if {$setup < -30.0} {
   write_db $build/5_grt.odb
