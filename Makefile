@@ -111,3 +111,21 @@ function-check:
 
 early-check: $(BUILD)/4_place.odb
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.odb --out $(SIGNOFF_OUT)/ci-early -j 8
+
+# full sign-off
+# Every stage to GDS and the views, the sign-off command in both modes, then the project's own
+# checks on the final database. Each step runs even when one before it fails, and the target
+# fails if any did.
+FINAL_CHECKS := build/checks/final
+
+.PHONY: signoff
+
+signoff: $(BUILD)/final.gds $(VIEWS)/mamey_tex.lef
+	@failed=""; \
+	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/mamey_tex -j 8 || failed="$$failed signoff"; \
+	$(MAKE) -C $(ROOT) scan-shift CHECKS_DIR=$(FINAL_CHECKS) SCAN_ODB=$(BUILD)/final.odb || failed="$$failed scan-shift"; \
+	$(MAKE) -C $(ROOT) xcheck CHECKS_DIR=$(FINAL_CHECKS) || failed="$$failed xcheck"; \
+	$(MAKE) -C $(ROOT) clock-report CHECKS_DIR=$(FINAL_CHECKS) CLOCK_ODB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.spef || failed="$$failed clock-report"; \
+	$(MAKE) -C $(ROOT) vt-report CHECKS_DIR=$(FINAL_CHECKS) VT_ODB=$(BUILD)/final.odb || failed="$$failed vt-report"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"

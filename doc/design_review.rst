@@ -55,7 +55,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R9
      - Chroma reconstruction in one stage takes about 965 ps at SS with uncertainty and OCV, against 909 ps.
      - moderate
-     - Two upsampler stages, the siting phase decoded ahead of the S0 register (latency 17 of 22), and carry-save pairs out of multiplier stages.
+     - Two upsampler stages, the siting phase decoded ahead of the S0 register (latency 17 of 22, 18 after the S13 sample register was added at timing closure), and carry-save pairs out of multiplier stages.
      - placed timing at SS
    * - R10
      - One stock M5 strap per macro drops 22 mV (3.5%) on its own with 3 mW per macro.

@@ -61,12 +61,15 @@ S9     tetrahedral_interpolator  products with the sorted fractions as carry-sav
 S10    tetrahedral_interpolator  sum and rounding to 16 bits
 S11    bilinear_filter           filter weight times the interpolated color, carry-save
 S12    bilinear_filter           accumulation per quad, rounding and limit at the closing texel
-S13    sample_output             sample queue and registered ``smp_`` outputs
+S13    bilinear_filter           sample register, loaded by the closing texel
+S14    sample_output             sample queue and registered ``smp_`` outputs
 =====  ========================  =============================================================================================================
 
-The latency is counted as in "MAMEY-TEX interface", section Throughput and latency. The first texel of a quad is accepted at edge a, and in an unstalled ordered stream the closing texel follows at edge a + 3. The closing texel reaches S12 at edge a + 15. With the queue empty the sample is loaded straight into the output register at edge a + 16, so ``smp_valid`` is high at edge a + 17. The latency is therefore 17 cycles, made of 3 cycles for the rest of the quad, 13 stage advances from S0 to S13, and 1 cycle to the first edge at which the sample is offered. The specification allows 18, and the requirement is 22 because of the shader core's return queue. The plan keeps the pipeline at 18 or less, so that timing closure can add one stage and a ring slot inside a quad still fits (19 of 22).
+The latency is counted as in "MAMEY-TEX interface", section Throughput and latency. The first texel of a quad is accepted at edge a, and in an unstalled ordered stream the closing texel follows at edge a + 3. The closing texel reaches S12 at edge a + 15 and its rounded sample is registered in S13 at edge a + 16. With the queue empty the sample is loaded straight into the output register at edge a + 17, so ``smp_valid`` is high at edge a + 18. The latency is therefore 18 cycles, made of 3 cycles for the rest of the quad, 14 stage advances from S0 to S14, and 1 cycle to the first edge at which the sample is offered. The specification allows 18, and the requirement is 22 because of the shader core's return queue, so a ring slot inside a quad still fits (19 of 22).
 
-The sample queue holds 16 samples behind the output register, 17 in all. The next value of ``tex_ready`` is high only if these places cover every sample already held, every closing texel in S0 to S12, the texel accepted in the current cycle, and one reserve place for the texel that the registered ``tex_ready`` may still admit, and no slot is being made. For a stream in which every texel closes a quad, with ``smp_ready`` high, one sample is held at the output, so the count is 1 + 13 + 1 + 1 = 16 of 17 and one texel per cycle is sustained even then.
+The S13 register was added at timing closure. Without it the carry-propagate add, rounding and limit of S12 fed the 16 queue entries and the output register directly, and after repair at global route that path kept 11.5 ps of setup slack at SS, short of the 20 ps that the plan keeps for the kit update.
+
+The sample queue holds 16 samples behind the output register, 17 in all. The next value of ``tex_ready`` is high only if these places cover every sample already held, every closing texel in S0 to S13, the texel accepted in the current cycle, and one reserve place for the texel that the registered ``tex_ready`` may still admit, and no slot is being made. For a stream in which every texel closes a quad, with ``smp_ready`` high, one sample is held at the output, so the count is 1 + 14 + 1 + 1 = 17 of 17 and one texel per cycle is sustained even then.
 
 Arithmetic
 ----------

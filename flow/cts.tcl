@@ -69,6 +69,9 @@ puts "clock tree: $local local buffers for [llength $ungated] ungated flops"
 # tree
 # SLVT buffers of the x12 class drive the tree, and the clock wires are estimated on M5.
 # smaller buffers are left out because an x8 level cost 10 to 15 ps more than an x12f one.
+# leaves are kept to 30 um across. with the default 50 um the routed leaves below the
+# interpolator's gates spanned up to 118 um on M2 and M3, and their clock slew at TT reached
+# 94 ps against the limit of 60.
 # the tree builder's own latency balancing is left out too (-no_insertion_delay). it misjudged
 # the branches below the gates by up to 90 ps and strung chains of 13 delay buffers in front
 # of the shallow ones, so the branches are balanced below from measured arrivals instead.
@@ -76,6 +79,8 @@ clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -sink_clustering_enable \
+  -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 30 \
   -balance_levels \
   -no_insertion_delay \
   -repair_clock_nets
@@ -242,6 +247,18 @@ foreach kind {registers gates} {
 foreach item [concat [lrange $sinks 0 4] [lrange $sinks end-4 end]] {
   puts [format "  %7.1f ps  %s" [lindex $item 1] [lindex $item 0]]
 }
+
+# clock slew
+set worst 0
+set worst_pin ""
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > $worst} {
+    set worst $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts [format "clock tree: worst clock slew %.1f ps at SS on %s" [expr {1e12 * $worst}] $worst_pin]
 report_clock_skew -setup
 report_cts
 

@@ -142,8 +142,8 @@ check_antennas -report_file $reports/antennas_grt.rpt
 
 # Detailed routing takes hours on this block, so it does not start on a setup miss that routing
 # will not close.
+write_db $build/5_grt.odb
 if {$setup < -30.0} {
-  write_db $build/5_grt.odb
   error [format "setup WNS %.1f ps after global route, more than 30 ps short" $setup]
 }
 

@@ -1,4 +1,5 @@
-set_thread_count 8
+# the Makefile pins the thread count, since routing repeats exactly only at a fixed count
+set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(BUILD_DIR)

@@ -10,10 +10,10 @@ module bilinear_filter (
   input  logic [1:0]        s10_pos,
   input  logic [15:0]       s10_tag,
 
-  output logic              s12_valid,
-  output logic              s12_close,
-  output logic [2:0][15:0]  s12_sample,
-  output logic [15:0]       s12_tag
+  output logic              s13_valid,
+  output logic              s13_close,
+  output logic [2:0][15:0]  s13_sample,
+  output logic [15:0]       s13_tag
 );
 
   localparam int WIDTH = 34;
@@ -51,6 +51,10 @@ module bilinear_filter (
   logic [2:0][WIDTH-1:0]  s12_sum;
   logic [2:0][WIDTH-1:0]  s12_carry;
   logic [2:0]             s12_sticky;
+  logic [15:0]            s12_tag;
+  logic                   s12_valid;
+  logic                   s12_close;
+  logic [2:0][15:0]       s12_sample;
   logic [2:0]             overflow;
 
   logic [8:0]             across;
@@ -64,6 +68,7 @@ module bilinear_filter (
   logic s11_side_clk;
   logic s12_sum_clk;
   logic s12_side_clk;
+  logic s13_clk;
 
   // stage control
   // the fresh flag stands in for a reset of the gated accumulator, so the first texel after a close or after rst
@@ -72,10 +77,12 @@ module bilinear_filter (
     if (rst) begin
       s11_valid <= 1'b0;
       s12_valid <= 1'b0;
+      s13_valid <= 1'b0;
       fresh <= 1'b1;
     end else begin
       s11_valid <= s10_valid;
       s12_valid <= s11_valid;
+      s13_valid <= s12_valid;
       if (s11_valid) begin
         fresh <= s11_close;
       end
@@ -86,9 +93,11 @@ module bilinear_filter (
     if (rst) begin
       s11_close <= 1'b0;
       s12_close <= 1'b0;
+      s13_close <= 1'b0;
     end else begin
       s11_close <= s10_valid && s10_pos == 2'd3;
       s12_close <= s11_valid && s11_close;
+      s13_close <= s12_valid && s12_close;
     end
   end
 
@@ -209,7 +218,7 @@ module bilinear_filter (
     s12_tag <= s11_tag;
   end
 
-  // rounding and saturation, timed with the output stage
+  // s12 rounding and saturation
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       logic [WIDTH-17:0] rounded;
@@ -221,6 +230,19 @@ module bilinear_filter (
         s12_sample[k] = rounded[15:0];
       end
     end
+  end
+
+  // s13 sample register
+  clock_gate u_s13_gate (
+    .clk       (clk),
+    .enable    (s12_valid && s12_close),
+    .scan_en   (scan_en),
+    .gated_clk (s13_clk)
+  );
+
+  always_ff @(posedge s13_clk) begin
+    s13_sample <= s12_sample;
+    s13_tag <= s12_tag;
   end
 
 endmodule

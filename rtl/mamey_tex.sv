@@ -314,11 +314,11 @@ module mamey_tex #(
     .s10_tag   (s10_tag)
   );
 
-  // s11 to s12 quad filter
-  logic             s12_valid;
-  logic             s12_close;
-  logic [2:0][15:0] s12_sample;
-  logic [15:0]      s12_tag;
+  // s11 to s13 quad filter
+  logic             s13_valid;
+  logic             s13_close;
+  logic [2:0][15:0] s13_sample;
+  logic [15:0]      s13_tag;
 
   bilinear_filter u_bilinear_filter (
     .clk        (core_clk),
@@ -330,13 +330,13 @@ module mamey_tex #(
     .s10_v      (s10_v),
     .s10_pos    (s10_pos),
     .s10_tag    (s10_tag),
-    .s12_valid  (s12_valid),
-    .s12_close  (s12_close),
-    .s12_sample (s12_sample),
-    .s12_tag    (s12_tag)
+    .s13_valid  (s13_valid),
+    .s13_close  (s13_close),
+    .s13_sample (s13_sample),
+    .s13_tag    (s13_tag)
   );
 
-  // s13 sample queue and bus handshakes
+  // s14 sample queue and bus handshakes
   sample_output u_sample_output (
     .clk           (core_clk),
     .rst           (core_reset),
@@ -344,10 +344,10 @@ module mamey_tex #(
     .core_active_n (core_active_n),
     .s0_valid      (s0_valid),
     .s0_pos        (s0_pos),
-    .s12_valid     (s12_valid),
-    .s12_close     (s12_close),
-    .s12_sample    (s12_sample),
-    .s12_tag       (s12_tag),
+    .s13_valid     (s13_valid),
+    .s13_close     (s13_close),
+    .s13_sample    (s13_sample),
+    .s13_tag       (s13_tag),
     .texel_accept  (texel_accept),
     .slot_request  (slot_request),
     .smp_ready     (smp_ready),

@@ -6,10 +6,10 @@ module sample_output (
 
   input  logic              s0_valid,
   input  logic [1:0]        s0_pos,
-  input  logic              s12_valid,
-  input  logic              s12_close,
-  input  logic [2:0][15:0]  s12_sample,
-  input  logic [15:0]       s12_tag,
+  input  logic              s13_valid,
+  input  logic              s13_close,
+  input  logic [2:0][15:0]  s13_sample,
+  input  logic [15:0]       s13_tag,
 
   input  logic              texel_accept,
   input  logic              slot_request,
@@ -46,8 +46,8 @@ module sample_output (
   logic                    slot_next;
   logic                    out_clk;
 
-  assign incoming = {s12_tag, s12_sample};
-  assign arrive = s12_valid && s12_close;
+  assign incoming = {s13_tag, s13_sample};
+  assign arrive = s13_valid && s13_close;
   assign pop = smp_valid && smp_ready;
 
   // queue and output register
@@ -103,7 +103,7 @@ module sample_output (
 
   assign smp_valid = out_valid && core_active_n;
 
-  // closing texels in s1 to s12
+  // closing texels in s1 to s13
   assign entering = s0_valid && s0_pos == 2'd3;
 
   always_ff @(posedge clk) begin

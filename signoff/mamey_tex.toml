@@ -82,3 +82,9 @@ from = ["ring_rst_n"]
 to = ["u_ring_reset.u_sync.stage1"]
 modes = ["func"]
 reason = "ring reset sampled on both edges by a two-flop synchronizer"
+
+# power over the running stream of the workload
+[power]
+workload = "test=workload"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"

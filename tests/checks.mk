@@ -46,7 +46,7 @@ xcheck-fault:
 # clock tree and threshold flavours
 clock-report:
 	@mkdir -p $(CHECKS_DIR)
-	CLOCK_ODB=$(CLOCK_ODB) openroad -no_init -exit flow/report_clock.tcl > $(CHECKS_DIR)/clock_report.log 2>&1; \
+	CLOCK_ODB=$(CLOCK_ODB) $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) openroad -no_init -exit flow/report_clock.tcl > $(CHECKS_DIR)/clock_report.log 2>&1; \
 	  status=$$?; grep -v "^\[" $(CHECKS_DIR)/clock_report.log | grep -A30 "^clock report" ; exit $$status
 
 vt-report:

@@ -21,7 +21,7 @@ The block is **not signed off**. It has been taken through placement, the clock 
 | starting utilization | 54% | 53.8% | r5 floorplan |
 | placed cells | about 50,000 | 42,884 placed, 43,995 with the tree, 48,213 after post-tree repair | r5 |
 | texel throughput | 1 per cycle | 1000 texels and 250 samples per 1000 cycles | bench `test=workload` |
-| quad latency, first texel to sample | at most 22 cycles | 17 cycles | bench `test=workload` |
+| quad latency, first texel to sample | at most 22 cycles | 18 cycles | bench `test=workload` |
 | texel bus input delay, sample bus output delay, ring ports | 410 ps, 365 ps, 5 ns | in the SDC; constraints judged by `signoff --early` | r4 placement |
 | static IR drop per rail | at most 3% | not measured yet | |
 | router markers after detailed routing | 0 | 4 (M4 spacing at the abutted macro rows, floorplan changed since); the sign-off routing check sees the same four | d1, `runs/d1_route.rst` |
