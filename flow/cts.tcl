@@ -74,7 +74,8 @@ puts "clock tree: $local local buffers for [llength $ungated] ungated flops"
 # 94 ps against the limit of 60.
 # the tree builder's own latency balancing is left out too (-no_insertion_delay). it misjudged
 # the branches below the gates by up to 90 ps and strung chains of 13 delay buffers in front
-# of the shallow ones, so the branches are balanced below from measured arrivals instead.
+# of the shallow ones, so the branches are balanced below from measured arrivals instead, and
+# the tree builder's dummy loads are not needed.
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
@@ -83,6 +84,7 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 30 \
   -balance_levels \
   -no_insertion_delay \
+  -dont_use_dummy_load \
   -repair_clock_nets
 
 # SRAM clocks onto the register tree
@@ -111,6 +113,88 @@ foreach inst $srams {
   puts [format "clock tree: %s fed from %s, %.1f um away" [$inst getName] [$feed getName] [expr {double($best) / $dbu}]]
   incr sram
 }
+
+# long clock leaves
+# the tree builder leaves some leaves below the interpolator's gates 70 um across, and puts
+# many leaf buffers up to 80 um from their flops, at the west edge of the macro rows. their far
+# flops saw over 100 ps of clock slew at SS. each leaf wider than 60 um is cut in two along its
+# longer side, each half with its own buffer at its centre, and every other leaf buffer is
+# moved to the centre of its flops.
+set leaves {}
+foreach net [$block getNets] {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" \
+        && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend pins [list [[$iterm getInst] getName] $x $y]
+    }
+  }
+  if {[llength $pins] < 4} {
+    continue
+  }
+  set xs [lmap pin $pins {lindex $pin 1}]
+  set ys [lmap pin $pins {lindex $pin 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height > 60 * $dbu} {
+    lappend leaves [list [$net getName] [expr {$width >= $height ? 1 : 2}] $pins]
+  }
+}
+set split 0
+foreach leaf $leaves {
+  lassign $leaf name axis pins
+  set pins [lsort -integer -index $axis $pins]
+  set half [expr {[llength $pins] / 2}]
+  foreach part [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]] {
+    set x [expr {double([tcl::mathop::+ {*}[lmap pin $part {lindex $pin 1}]]) / [llength $part] / $dbu}]
+    set y [expr {double([tcl::mathop::+ {*}[lmap pin $part {lindex $pin 2}]]) / [llength $part] / $dbu}]
+    insert_buffer -net $name -load_pins [get_pins [lmap pin $part {format %s/CLK [lindex $pin 0]}]] \
+      -buffer_cell BUFx12f_ASAP7_75t_SL -location [list $x $y] \
+      -buffer_name core_clk_split_$split -net_name core_clk_split_$split
+    incr split
+  }
+}
+puts "clock tree: [llength $leaves] leaves over 60 um cut in two"
+
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {!$leaf || !$count} {
+    continue
+  }
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  lassign [$inst getLocation] inst_x inst_y
+  if {abs($x - $inst_x) + abs($y - $inst_y) > 20 * $dbu} {
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+puts "clock tree: $moved leaf buffers moved to their flops"
 
 # branch balancing
 # every clock gate and local or SRAM buffer on core_clk roots a branch. each branch's mean arrival at
@@ -258,7 +342,7 @@ foreach pin [get_pins -hierarchical */CLK] {
     set worst_pin [get_full_name $pin]
   }
 }
-puts [format "clock tree: worst clock slew %.1f ps at SS on %s" [expr {1e12 * $worst}] $worst_pin]
+puts [format "clock tree: worst clock slew %.1f ps at SS on %s" $worst $worst_pin]
 report_clock_skew -setup
 report_cts
 
