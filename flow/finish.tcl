@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-read_stage 6_route.odb
+read_stage 6_eco.odb
 
 set block [ord::get_db_block]
 set reports $build/reports

@@ -5,9 +5,10 @@
 PYTHON ?= python3
 VIEWS := $(BUILD)/views
 
-.PHONY: route finish gds views
+.PHONY: route eco finish gds views
 
 route: $(BUILD)/6_route.odb
+eco: $(BUILD)/6_eco.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(VIEWS)/mamey_tex.lef
@@ -21,9 +22,18 @@ $(BUILD)/6_route.odb: $(KEYS)/6_route.key
 	@grep -E "^(clock tree|repair_design|timing repair|threshold flavours|global route|detailed route)" $(LOGS)/6_route.log || true
 	@grep -E "GRT-0018|DRT-0199" $(LOGS)/6_route.log | tail -2 || true
 
+# timing ECO on the routed database
+$(KEYS)/6_eco.key: $(BUILD)/6_route.odb FORCE
+	$(call write_key,$(BUILD)/6_route.odb $(SETUP) $(ROOT)/flow/eco.tcl $(SDC),)
+
+$(BUILD)/6_eco.odb: $(KEYS)/6_eco.key
+	@mkdir -p $(LOGS)
+	cd $(ROOT) && $(OPENROAD) flow/eco.tcl > $(LOGS)/6_eco.log 2>&1 || { tail -30 $(LOGS)/6_eco.log; exit 1; }
+	@grep -E "^eco" $(LOGS)/6_eco.log || true
+
 # The router's check runs in a second session, since it needs 35 GB on its own.
-$(KEYS)/final.key: $(BUILD)/6_route.odb FORCE
-	$(call write_key,$(BUILD)/6_route.odb $(SETUP) $(ROOT)/flow/finish.tcl $(ROOT)/flow/drc.tcl $(SDC),)
+$(KEYS)/final.key: $(BUILD)/6_eco.odb FORCE
+	$(call write_key,$(BUILD)/6_eco.odb $(SETUP) $(ROOT)/flow/finish.tcl $(ROOT)/flow/drc.tcl $(SDC),)
 
 $(BUILD)/final.odb: $(KEYS)/final.key
 	@mkdir -p $(LOGS)

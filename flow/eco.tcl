@@ -1,0 +1,221 @@
+source [file dirname [info script]]/setup.tcl
+read_stage 6_route.odb
+
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+proc extract {spef} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  file delete mamey_tex.totCap
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_eco {stage} {
+  set worst 0.0
+  foreach {corner label} {slow SS fast FF} {
+    set setup [expr {1e12 * [sta::worst_slack_scene $corner max]}]
+    set total [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner max]}]
+    set hold [expr {1e12 * [sta::worst_slack_scene $corner min]}]
+    set hold_total [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner min]}]
+    puts [format "eco %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+      $stage $label $setup $total $hold $hold_total]
+    set worst [expr {min($worst, $setup, $hold)}]
+  }
+  return $worst
+}
+
+# The copy takes the time of writing, since file copy keeps the source's and make would then
+# run the stage again every time.
+proc keep_routed {reason} {
+  global build
+  file copy -force $build/6_route.odb $build/6_eco.odb
+  file mtime $build/6_eco.odb [clock seconds]
+  puts "eco: $reason, 6_eco.odb is 6_route.odb unchanged"
+  exit
+}
+
+# pins of each routed net, with the master and place of their cells
+proc routed_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$iterm getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+# parasitics of the routed database
+# Extraction rewrites every wire in its own order and drops the router's patches. Each wire is
+# copied aside first and put back afterwards, so that the routing carried on is the router's.
+set copies {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    lappend copies $net $copy
+  }
+}
+define_process_corner -ext_model_index 0 X
+extract $build/6_route.spef
+foreach {net copy} $copies {
+  $copy attach $net
+}
+$block destroyParasitics [$block getNets]
+
+# constraints of the built tree
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_route.spef
+}
+set worst [report_eco routed]
+
+# electrical limits
+# Extracted wires can put a few pins just past Liberty's 320 ps slew limit where the
+# global-route estimate kept them under it.
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations [sta::max_capacitance_violation_count]
+puts "eco: $slew_violations slew and $cap_violations capacitance violations on extracted parasitics"
+
+# router markers
+# The last marker set that the router stored is taken as the routed state.
+set marker_nets {}
+set categories {}
+foreach category [$block getMarkerCategories] {
+  if {[$category getSource] eq "DRT"} {
+    lappend categories [list [$category getName] $category]
+  }
+}
+if {[llength $categories]} {
+  set category [lindex [lsort -dictionary -index 0 $categories] end 1]
+  $category writeTR $reports/eco_markers.rpt
+  set source [open $reports/eco_markers.rpt]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $source]] {
+    if {$name ni $marker_nets} {
+      lappend marker_nets $name
+    }
+  }
+  close $source
+  puts "eco: [$category getMarkerCount] router markers in 6_route.odb ([$category getName]), on [llength $marker_nets] nets"
+}
+
+if {$worst >= 0.0 && !$slew_violations && !$cap_violations && ![llength $marker_nets]} {
+  keep_routed "no timing or electrical violation and no router marker"
+}
+
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [routed_pins $block]
+global_route -start_incremental
+
+# electrical and timing repair
+# Hold buffers come from LVT and RVT only, as in routing. The margins only cover the change
+# that rerouting the touched nets brings.
+if {$slew_violations || $cap_violations} {
+  repair_design -slew_margin 5 -cap_margin 5
+}
+if {$worst < 0.0} {
+  set fast_cells [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use $fast_cells
+  repair_timing -hold -hold_margin 5
+  unset_dont_use $fast_cells
+  set_dont_use $dont_use
+  repair_timing -setup -setup_margin 5
+}
+
+# placement of new and resized cells
+set added 0
+set resized 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# wires to route again
+set pins_after [routed_pins $block]
+set reroute {}
+dict for {name pins} $pins_before {
+  if {![dict exists $pins_after $name] || [dict get $pins_after $name] ne $pins} {
+    lappend reroute $name
+  }
+}
+foreach name $marker_nets {
+  if {$name ni $reroute} {
+    lappend reroute $name
+  }
+}
+foreach name $reroute {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: $added cells added, $resized resized, [llength $reroute] nets to route again"
+if {![llength $reroute]} {
+  keep_routed "repair changed no routed net"
+}
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# detailed route
+# After an ECO the router can stop with DRT-1231 (a pin without an access point) on a net that
+# the ECO did not touch. The wires of each such net are taken up too and the router runs again.
+# The router stops after 20 passes. The markers left in the first routed run were all there
+# from its 6th pass to its 64th, so passes beyond 20 only cost time.
+set attempts 0
+while {[catch {tee -file $reports/eco_route.log \
+    [list detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 20 -verbose 1]} message]} {
+  set source [open $reports/eco_route.log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $source]]
+  close $source
+  if {$message ne "DRT-1231" || ![llength $pins] || [incr attempts] > 3} {
+    error $message
+  }
+  foreach {match pin} $pins {
+    set net [[$block findITerm $pin] getNet]
+    puts "eco: DRT-1231 on $pin, wires of [$net getName] taken up"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+set violations [detailed_route_num_drvs]
+check_antennas -report_file $reports/antennas_eco.rpt
+
+# Extraction drops the router's patches, so the database is written before it.
+write_db $build/6_eco.odb
+
+# timing after the ECO
+extract $build/6_eco.spef
+report_eco after
+puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after the ECO"
+puts "eco: $violations router violations"
