@@ -88,3 +88,8 @@ reason = "ring reset sampled on both edges by a two-flop synchronizer"
 workload = "test=workload"
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
+
+# feed points 40 um apart on every M9 stripe, as the integration notes require of the
+# parent grid; written by flow/feed_points.tcl from the final database
+sources.VDD = [["M9", 6.160, 5.340], ["M9", 6.160, 45.340], ["M9", 6.160, 85.340], ["M9", 6.160, 125.340], ["M9", 14.800, 5.340], ["M9", 14.800, 45.340], ["M9", 14.800, 85.340], ["M9", 14.800, 125.340], ["M9", 23.440, 5.340], ["M9", 23.440, 45.340], ["M9", 23.440, 85.340], ["M9", 23.440, 125.340], ["M9", 32.080, 5.340], ["M9", 32.080, 45.340], ["M9", 32.080, 85.340], ["M9", 32.080, 125.340], ["M9", 40.720, 5.340], ["M9", 40.720, 45.340], ["M9", 40.720, 85.340], ["M9", 40.720, 125.340], ["M9", 49.360, 5.340], ["M9", 49.360, 45.340], ["M9", 49.360, 85.340], ["M9", 49.360, 125.340], ["M9", 58.000, 5.340], ["M9", 58.000, 45.340], ["M9", 58.000, 85.340], ["M9", 58.000, 125.340], ["M9", 66.640, 5.340], ["M9", 66.640, 45.340], ["M9", 66.640, 85.340], ["M9", 66.640, 125.340], ["M9", 75.280, 5.340], ["M9", 75.280, 45.340], ["M9", 75.280, 85.340], ["M9", 75.280, 125.340], ["M9", 83.920, 5.340], ["M9", 83.920, 45.340], ["M9", 83.920, 85.340], ["M9", 83.920, 125.340], ["M9", 92.560, 5.340], ["M9", 92.560, 45.340], ["M9", 92.560, 85.340], ["M9", 92.560, 125.340], ["M9", 101.200, 5.340], ["M9", 101.200, 45.340], ["M9", 101.200, 85.340], ["M9", 101.200, 125.340], ["M9", 109.840, 5.340], ["M9", 109.840, 45.340], ["M9", 109.840, 85.340], ["M9", 109.840, 125.340], ["M9", 118.480, 5.340], ["M9", 118.480, 45.340], ["M9", 118.480, 85.340], ["M9", 118.480, 125.340], ["M9", 127.120, 5.340], ["M9", 127.120, 45.340], ["M9", 127.120, 85.340], ["M9", 127.120, 125.340], ["M9", 135.760, 5.340], ["M9", 135.760, 45.340], ["M9", 135.760, 85.340], ["M9", 135.760, 125.340], ["M9", 144.400, 5.340], ["M9", 144.400, 45.340], ["M9", 144.400, 85.340], ["M9", 144.400, 125.340], ["M9", 153.040, 5.340], ["M9", 153.040, 45.340], ["M9", 153.040, 85.340], ["M9", 153.040, 125.340], ["M9", 161.680, 5.340], ["M9", 161.680, 45.340], ["M9", 161.680, 85.340], ["M9", 161.680, 125.340]]
+sources.VSS = [["M9", 4.160, 5.340], ["M9", 4.160, 45.340], ["M9", 4.160, 85.340], ["M9", 4.160, 125.340], ["M9", 12.800, 5.340], ["M9", 12.800, 45.340], ["M9", 12.800, 85.340], ["M9", 12.800, 125.340], ["M9", 21.440, 5.340], ["M9", 21.440, 45.340], ["M9", 21.440, 85.340], ["M9", 21.440, 125.340], ["M9", 30.080, 5.340], ["M9", 30.080, 45.340], ["M9", 30.080, 85.340], ["M9", 30.080, 125.340], ["M9", 38.720, 5.340], ["M9", 38.720, 45.340], ["M9", 38.720, 85.340], ["M9", 38.720, 125.340], ["M9", 47.360, 5.340], ["M9", 47.360, 45.340], ["M9", 47.360, 85.340], ["M9", 47.360, 125.340], ["M9", 56.000, 5.340], ["M9", 56.000, 45.340], ["M9", 56.000, 85.340], ["M9", 56.000, 125.340], ["M9", 64.640, 5.340], ["M9", 64.640, 45.340], ["M9", 64.640, 85.340], ["M9", 64.640, 125.340], ["M9", 73.280, 5.340], ["M9", 73.280, 45.340], ["M9", 73.280, 85.340], ["M9", 73.280, 125.340], ["M9", 81.920, 5.340], ["M9", 81.920, 45.340], ["M9", 81.920, 85.340], ["M9", 81.920, 125.340], ["M9", 90.560, 5.340], ["M9", 90.560, 45.340], ["M9", 90.560, 85.340], ["M9", 90.560, 125.340], ["M9", 99.200, 5.340], ["M9", 99.200, 45.340], ["M9", 99.200, 85.340], ["M9", 99.200, 125.340], ["M9", 107.840, 5.340], ["M9", 107.840, 45.340], ["M9", 107.840, 85.340], ["M9", 107.840, 125.340], ["M9", 116.480, 5.340], ["M9", 116.480, 45.340], ["M9", 116.480, 85.340], ["M9", 116.480, 125.340], ["M9", 125.120, 5.340], ["M9", 125.120, 45.340], ["M9", 125.120, 85.340], ["M9", 125.120, 125.340], ["M9", 133.760, 5.340], ["M9", 133.760, 45.340], ["M9", 133.760, 85.340], ["M9", 133.760, 125.340], ["M9", 142.400, 5.340], ["M9", 142.400, 45.340], ["M9", 142.400, 85.340], ["M9", 142.400, 125.340], ["M9", 151.040, 5.340], ["M9", 151.040, 45.340], ["M9", 151.040, 85.340], ["M9", 151.040, 125.340], ["M9", 159.680, 5.340], ["M9", 159.680, 45.340], ["M9", 159.680, 85.340], ["M9", 159.680, 125.340]]
