@@ -92,14 +92,14 @@ Every data output is driven straight from a register, and ``tex_ready`` and ``sm
 Power and IR
 ------------
 
-The block has one supply pair, VDD and VSS, at 0.7 V nominal and 0.63 V at SS. Its supply pins are the VDD and VSS stripes on M9. Its power at SS is about 44 mW (estimate), of which the eight macros take 24 mW at their budget of 3 mW each.
+The block has one supply pair, VDD and VSS, at 0.7 V nominal and 0.63 V at SS. Its supply pins are the VDD and VSS stripes on M9. Its power at SS on the running stream of the workload test is 68.3 mW in run r6, of which the eight SRAMs take 48.8 mW. The SRAM figure is their Liberty power plus the budget of 3 mW each, so it is an estimate.
 
-The block keeps static IR drop within 3% per rail, 18.9 mV at SS, measured from the points at which the parent's supply reaches its M9 pins. The drop in the parent's grid and bumps above those points belongs to the parent's own budget, since the drops of the two levels add. The block's figure assumes that every M9 supply stripe is fed at points no more than about 40 um apart along its length. Fed only at the block edges, one stripe would drop about 23 mV (estimate), which exceeds the block's whole budget.
+The block keeps static IR drop within 3% per rail, 18.9 mV at SS, measured from the points at which the parent's supply reaches its M9 pins. Run r6 gives 1.72% on VDD and 1.96% on VSS with those points 40 um apart. The drop in the parent's grid and bumps above those points belongs to the parent's own budget, since the drops of the two levels add. The block's figure assumes that every M9 supply stripe is fed at points no more than about 40 um apart along its length. Fed only at the block edges, one stripe would drop about 23 mV (estimate), which exceeds the block's whole budget.
 
 Supply connection
 ~~~~~~~~~~~~~~~~~
 
-The pitch of the M9 supply stripes, and with it the feed positions that the IR analysis uses, is set by the power grid script. The positions given by that script are the ones the parent must connect to.
+The pitch of the M9 supply stripes is set by the power grid script. The feed points that the IR analysis uses are four on each stripe, 40 um apart and centred on it (y = 5.34, 45.34, 85.34 and 125.34 um), as listed under ``[power]`` in the sign-off configuration, and the parent must connect to each stripe at least that often.
 
 Test
 ----

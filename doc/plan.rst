@@ -157,7 +157,7 @@ one buffer level below the gate, and leaf wire  30 ps
 total, against the cap of 350 ps                320 ps
 ==============================================  ======================
 
-The margin is about 30 ps. The wrapper's gate is the kit's ICG, mapped to its SLVT version before clock tree synthesis. A gate's enable is split by location so that no gate drives more than one buffer level.
+The margin is about 30 ps. The wrapper's gate is the kit's ICG, mapped to its SLVT version before clock tree synthesis. A gate's enable is split by location so that no gate drives more than one buffer level. Each leaf buffer stands at the centre of its flops and no leaf is wider than 60 um, which keeps clock slew at TT under the 60 ps limit (39.6 ps in run r6).
 
 ``ring_clk`` enters on the west edge and has a small tree of its own in the west band. It drives ``ring_node``, the ring side of the crossing, the ring reset synchronizer and chain 8, about 300 flops (estimate).
 

@@ -2,35 +2,37 @@
 
 MAMEY-TEX is the 3D-LUT color-mapping YUV sampler of one GPU texture unit. It takes one 10-bit 4:2:0 texel per cycle from the texture cache, reconstructs the chroma, converts it to 12-bit RGB with a BT.709 or BT.2020 matrix, maps the color through a 9x9x9 lattice held in eight parity-banked SRAMs with tetrahedral interpolation, and filters each 2x2 quad into a 16-bit RGB sample for the shader core. Software loads the matrix and the lattice over a register ring on its own 100 MHz clock. The block is one flat ASAP7 layout at 1.1 GHz with eight fakeram_256x64 macros.
 
-![Placed block after the trial clock tree, run r5](runs/r5_cts.jpg)
+![Routed block, run r6](runs/r6_final.jpg)
 
-The picture shows run r5 after the trial clock tree: the two rows of four SRAM banks with their two pin channels in the middle, the input, upsampler and matrix logic to the north, and the interpolator, filter and sample queue to the south.
+The picture shows the routed block of run r6 with its M8 and M9 supply mesh on top: the two rows of four SRAM banks in the middle, the texel bus on the north edge, the sample bus on the south edge and the ring on the west edge.
 
 ## Targets and results
 
-The block is **not signed off**. It has been taken through placement, the clock tree, timing repair and global routing at the real clock (run r5), and one development run (d1, on the RTL before the last colour matrix change) through detailed routing. The full sign-off run in both modes has not been made. Figures are from the run named in each row, at the SS corner (0.63 V, 100 C) with 5% OCV unless stated.
+The block is **not signed off**. Run r6 took the frozen RTL through every stage to GDS, and the full sign-off run in both modes at every corner (`signoff run signoff/mamey_tex.toml`) passed 27 checks and failed one: electrical, with 21 pins up to 7.6 ps past Liberty's 320 ps slew limit at SS. That item stands in `signoff/pending`. The ECO stage that mends it (three buffers) was still routing when this was written, so the figures below are those of the r6 database before it. Timing figures are at SS (0.63 V, 100 C) with 5% OCV unless stated.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock period | 909 ps | placed WNS +8.6 ps, TNS 0 (placement parasitics, ideal clock) | r5 placement |
-| setup after the tree and repair | 0 ps, with about 20 ps kept for the kit update | +11.5 ps at global route after repair (-48.1 ps straight after the tree) | r5 routing stage |
-| hold at FF | 0 ps | +7.7 ps at global route after repair (-67.6 ps straight after the tree) | r5 routing stage |
-| core clock insertion delay | at most 350 ps | 270.3 to 332.8 ps | r5 trial tree, `make clock-report` |
-| core clock skew (flops and SRAM clock pins) | at most 80 ps | 62.5 ps | r5 trial tree |
-| SLVT share of instances | at most 28% | 25.0% placed, 26.2% after the tree, 24.0% after repair | r5, `make vt-report` |
-| starting utilization | 54% | 53.8% | r5 floorplan |
-| placed cells | about 50,000 | 42,884 placed, 43,995 with the tree, 48,213 after post-tree repair | r5 |
-| texel throughput | 1 per cycle | 1000 texels and 250 samples per 1000 cycles | bench `test=workload` |
+| setup, both modes, SS, TT and FF, extracted, 5% OCV | 0 ps | +27.8 ps (worst, SS) | r6, sign-off slack |
+| hold, both modes, SS, TT and FF, extracted | 0 ps | +10.1 ps (worst, FF) | r6, sign-off slack |
+| core clock insertion delay, flops and SRAM clock pins | at most 350 ps | 252.8 to 326.4 ps at SS | r6, `make clock-report` on the extracted database |
+| core clock skew, flops and SRAM clock pins | at most 80 ps | 73.6 ps at SS | r6, `make clock-report` |
+| clock pin slew at TT | at most 60 ps | 39.6 ps | r6, sign-off clocks |
+| slew, capacitance and fanout | Liberty's limits | **missed**: 21 pins at SS and 7 at FF up to 327.6 ps against 320 ps; capacitance met, fanout not limited | r6, sign-off electrical |
+| SLVT share of instances | at most 28% | 22.3% of 51,360 cells | r6, `make vt-report` |
+| starting utilization | 54% | 53.9% at the floorplan, 58.7% routed | r6 floorplan, `make vt-report` |
+| placed cells | about 50,000 | 43,001 placed, 51,360 routed | r6 |
+| static IR drop per rail | at most 3% | 1.72% on VDD, 1.96% on VSS | r6, sign-off power and ir with the 40 um feed points |
+| texel and sample throughput | 1 texel per cycle, 1 sample per 4 cycles | 1000 texels and 250 samples per 1000 cycles | bench `test=workload` |
 | quad latency, first texel to sample | at most 22 cycles | 18 cycles | bench `test=workload` |
-| texel bus input delay, sample bus output delay, ring ports | 410 ps, 365 ps, 5 ns | in the SDC; constraints judged by `signoff --early` | r4 placement |
-| static IR drop per rail | at most 3% | not measured yet | |
-| router markers after detailed routing | 0 | 4 (M4 spacing at the abutted macro rows, floorplan changed since); the sign-off routing check sees the same four | d1, `runs/d1_route.rst` |
-| extracted setup and hold, both modes, SS, TT and FF | 0 ps | setup met (+21.2 ps at SS); hold -5.4 ps on 3 to 5 scan-input endpoints | d1, sign-off timing check |
-| clock pin slew at TT | at most 60 ps | 93.8 ps on 68 of 4,050 pins | d1, sign-off clocks check |
-| antennas | 0 | 0 (the technology LEF states no antenna rules) | d1 |
-| KLayout DRC and LVS | clean | not run yet | |
+| texel bus input delay, sample bus output delay, ring ports | 410 ps, 365 ps, 5 ns | met, port budgets from the tree's mean arrival | r6, sign-off sdc and slack |
+| routing, DRC and LVS | clean | 0 router markers, no open or short; DRC clean on the windows checked; LVS clean | r6, sign-off routing, drc, lvs |
+| coverage of lines and branches | at least 90% | 99.6% and 98.2% | sign-off coverage |
+| mutants | 85% and 70% | 29 of 30 and 20 of 20 caught | sign-off mutants |
+| scan shift through nine chains, four-state reset check | pass | pass on the final database | r6, `make scan-shift`, `make xcheck` |
 
-What is closed: the RTL at full size, the bench (every run passes, mutants 29 of 30 and 20 of 20 caught), the constraints, the floorplan, the power grid, scan with nine chains, placement at the target clock, and a clock tree within its insertion and skew limits. What is open: detailed routing, extraction, the whole sign-off run in both modes, IR drop, DRC and LVS, coverage, RTL freeze, and the kit-update ECO. The sign-off command has judged lock, design, bench, coverage (lines 99.6%, branches 98.2%), mutants, crossings (on a test database) and, on the placed database, the constraints and taps; nothing else has run yet, so `signoff/pending` and `tb/pending` are empty.
+The block is a single level with no hardened partition, so the sign-off command's flat timing of the final netlist is the block's timing. Power at SS on the workload's running stream is 68.3 mW, 48.8 mW of it in the SRAMs (run r6). The SRAMs have only a typical timing view and no layout, so paths through them, their power and the IR drop are estimates. Sign-off ran its DRC deck on 48 of the die's 238 windows, and the kit has no LVS deck, so LVS traced metal and vias to the cells' pins without device extraction. IR drop is static, with each supply fed at points 40 um apart on every M9 stripe as the integration notes require of the parent grid. The kit states no antenna rules.
+
+RTL freeze. The RTL is frozen at commit a23014b, the last RTL change, which registered the rounded sample in S13 because the path into the sample queue kept only 11.5 ps of setup slack. A later RTL change needs a reason from a report, a review finding or a failing test, and the outline (169.884 x 130.680 um), the pins and the macro placement stay as they are from this point.
 
 ## Using the repository
 
@@ -42,7 +44,7 @@ The test command is `make ci`. It runs, from a clean checkout:
 - `signoff run signoff/mamey_tex.toml --early build/mamey_tex/4_place.odb`;
 - `make check-floorplan` and its fault test, `make scan-shift` and `make xcheck` with their fault tests.
 
-Other targets: `make synth floorplan pdn scan place cts route finish gds views`, and `make clock-report` and `make vt-report`. Every stage writes its database under `build/mamey_tex/` and reruns only when the content of an input changes. `build/` may be a link to a cache folder.
+`make signoff` builds every stage to GDS and the hand-off views, runs `signoff run signoff/mamey_tex.toml` in both modes at every corner, and then the project's own checks on the final database (scan shift, four-state reset check, clock insertion and skew, SLVT share and utilization). It takes about three hours on 8 threads, most of it in detailed routing. Other targets: `make synth floorplan pdn scan place cts route eco finish gds views`, and `make clock-report` and `make vt-report`. The `eco` stage extracts the routed database and mends slew, capacitance, setup and hold misses and router markers there. Every stage writes its database under `build/mamey_tex/` and reruns only when the content of an input changes. `build/` may be a link to a cache folder.
 
 Tools the project needs, as installed on the build machine: the `signoff` sign-off command, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog, KLayout and Python 3. Only `signoff` judges sign-off. The project's own scripts cover what it does not measure: the scan shift simulation, the four-state reset check, clock insertion and skew, the SLVT share and the floorplan targets.
 
@@ -66,4 +68,8 @@ Tools the project needs, as installed on the build machine: the `signoff` sign-o
 - With a core clock many times slower than specified (60 ns) and a short ring reset, the next ring request could take the withdrawn command's acknowledge as its own answer. At the specified clocks the acknowledge is gone long before the ring reset window ends, so this cannot occur in use; the `test=withdrawn` run holds the reset long enough at 40 ns.
 - The colour matrix and the quad filter each write out the same carry-save tree. A shared module was tried, but with hierarchical synthesis it kept a boundary that cost 16% more standard-cell area, so the two copies stay.
 - The RTL instantiates the RVT clock gate cell; the clock tree stage swaps the gates to SLVT.
+- Hold repair after the tree, with its 20 ps margin, inserts about 7,100 buffers, most of them on scan paths, which is 14% of the routed cells.
+- The routing stage repairs slew on global-route parasitics without margin, so extraction leaves 21 pins just past the 320 ps limit for the ECO stage to mend.
+- The ECO stage's detailed route works over the whole die even for a few nets. On r6 it found 330 markers in its first pass for 2 rerouted nets and took over 25 minutes a pass, so it had not converged when this landed. The cause has not been found.
+- The setup margin of 27.8 ps at SS is what remains for the kit update's 6 to 10% more wire capacitance.
 - The fakeram_256x64 macro has no GDS in the kit, so each SRAM is an empty cell in the GDS and layout checks of the stream cannot see the SRAM boundary.
