@@ -140,4 +140,27 @@ The ECO stage (``make eco``) reads the routed database, extracts it and checks t
    eco: 21 slew and 0 capacitance violations on extracted parasitics
    eco: 3 cells added, 0 resized, 2 nets to route again
 
-repair_design added three buffers, and the two changed nets lost their wires. The detailed route that followed works over the whole die. It reported 330 markers after its first pass and 299 at 80% of its second, at about 25 minutes a pass, against none in the routed database. The cause has not been found. The run had not converged when this work landed, so the slew item stands in ``signoff/pending`` with the r6 figures, and the GDS and the sign-off results above are those of the r6 database without the ECO.
+repair_design added three buffers, and the two changed nets lost their wires. The detailed route that followed works over the whole die. It reported 330 markers after its first pass, against none in the routed database, and then converged::
+
+   [INFO DRT-0199]   Number of violations = 330.
+   [INFO DRT-0199]   Number of violations = 279.
+   [INFO DRT-0199]   Number of violations = 275.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco after SS: setup WNS 27.6 ps, TNS 0.0 ps, hold WNS 19.1 ps, TNS 0.0 ps
+   eco after FF: setup WNS 267.4 ps, TNS 0.0 ps, hold WNS 10.1 ps, TNS 0.0 ps
+   eco: 0 slew and 0 capacitance violations after the ECO
+   eco: 0 router violations
+   Error: eco.tcl, 220 invalid command name "eco"
+
+The routing took 1 h 12 min. Why the router found 330 markers in a clean database has not been found. The stage wrote 6_eco.odb and printed its report, and then ended with the Tcl error above, which the last lines of the script, run alone on the same database, do not repeat. The script was also edited while the stage ran, so the committed ``flow/eco.tcl`` is not exactly the one that made this database. For both reasons ``make eco`` does not yet rebuild it, and its database is a development result.
+
+Finish, GDS and a full sign-off run were then made on a copy of that database, with a scratch configuration that differs from ``signoff/mamey_tex.toml`` only in its name and file paths. Electrical now passes, and so does every other check except record, which failed only because ``runs/signoff.csv`` has no row under the scratch name::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF FAIL eco_final (not signed off): 28 passed; failed: record
+
+Setup is +27.6 ps, hold +10.1 ps, power 68.3 mW and IR drop 1.72% and 1.96%, as before the ECO. Once ``make eco`` rebuilds this database from the committed script, the same run under the project's configuration is expected to sign the block off. That has not been shown yet.

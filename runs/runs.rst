@@ -151,6 +151,17 @@ Every run is the full design at WEIGHT_BITS 9, on 8 threads. Setup is at SS and 
      - 51,360
      - 6,658
      - 22.3%
+   * - r6
+     - a23014b
+     - ECO stage, extracted (development)
+     - +27.6
+     - 0
+     - +10.1
+     -
+     - 0
+     - 51,363
+     - 6,659
+     - 22.3%
 
 Run d1 ended with 4 router markers (M4 spacing at the abutted macro rows); r5 was stopped in detailed routing. Runs up to r5 give the time of day of their RTL, and later runs its commit. Run r6 is the first routed run of the current RTL and carries the first full sign-off run.
 

@@ -8,7 +8,7 @@ The picture shows the routed block of run r6 with its M8 and M9 supply mesh on t
 
 ## Targets and results
 
-The block is **not signed off**. Run r6 took the frozen RTL through every stage to GDS, and the full sign-off run in both modes at every corner (`signoff run signoff/mamey_tex.toml`) passed 27 checks and failed one: electrical, with 21 pins up to 7.6 ps past Liberty's 320 ps slew limit at SS. That item stands in `signoff/pending`. The ECO stage that mends it (three buffers) was still routing when this was written, so the figures below are those of the r6 database before it. Timing figures are at SS (0.63 V, 100 C) with 5% OCV unless stated.
+The block is **not signed off**. Run r6 took the frozen RTL through every stage to GDS, and the full sign-off run in both modes at every corner (`signoff run signoff/mamey_tex.toml`) passed 27 checks and failed one: electrical, with 21 pins up to 7.6 ps past Liberty's 320 ps slew limit at SS. That item stands in `signoff/pending`. The ECO stage mends it with three buffers, and a sign-off run on that ECO database passed every check but record, which failed only because the run used a scratch configuration name. The ECO stage does not yet rebuild that database reproducibly, as the known weaknesses below explain, so the figures here are those of the r6 database before it. Timing figures are at SS (0.63 V, 100 C) with 5% OCV unless stated.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -70,6 +70,6 @@ Tools the project needs, as installed on the build machine: the `signoff` sign-o
 - The RTL instantiates the RVT clock gate cell; the clock tree stage swaps the gates to SLVT.
 - Hold repair after the tree, with its 20 ps margin, inserts about 7,100 buffers, most of them on scan paths, which is 14% of the routed cells.
 - The routing stage repairs slew on global-route parasitics without margin, so extraction leaves 21 pins just past the 320 ps limit for the ECO stage to mend.
-- The ECO stage's detailed route works over the whole die even for a few nets. On r6 it found 330 markers in its first pass for 2 rerouted nets and took over 25 minutes a pass, so it had not converged when this landed. The cause has not been found.
+- The ECO stage's detailed route works over the whole die even for a few nets. On r6 it found 330 markers in its first pass for 2 rerouted nets, in a database the router had left clean, and took 1 h 12 min to converge. The cause has not been found. The stage then ended with a Tcl error after writing its database, and its script changed while it ran, so `make eco` does not yet rebuild that database reproducibly (see `runs/r6_route.rst`).
 - The setup margin of 27.8 ps at SS is what remains for the kit update's 6 to 10% more wire capacitance.
 - The fakeram_256x64 macro has no GDS in the kit, so each SRAM is an empty cell in the GDS and layout checks of the stream cannot see the SRAM boundary.
