@@ -141,6 +141,8 @@ early-check: $(BUILD)/4_place.odb
 # set, each with the sign-off command in both modes and the project's own checks on its final
 # database. Each step runs even when one before it fails, and the target fails if any did.
 FINAL_CHECKS := build/checks/final
+# A full sign-off writes its figures to runs/signoff.csv; SIGNOFF_RECORD= leaves it as it is.
+SIGNOFF_RECORD ?= --record
 ECO_CHECKS := build/checks/eco
 
 .PHONY: signoff signoff-frozen signoff-eco
@@ -154,7 +156,7 @@ signoff:
 
 signoff-frozen: $(BUILD)/final.gds $(VIEWS)/mamey_tex.lef
 	@failed=""; \
-	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/mamey_tex -j 8 || failed="$$failed signoff"; \
+	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/mamey_tex -j 8 || failed="$$failed signoff"; \
 	$(MAKE) -C $(ROOT) scan-shift CHECKS_DIR=$(FINAL_CHECKS) SCAN_ODB=$(BUILD)/final.odb || failed="$$failed scan-shift"; \
 	$(MAKE) -C $(ROOT) xcheck CHECKS_DIR=$(FINAL_CHECKS) || failed="$$failed xcheck"; \
 	$(MAKE) -C $(ROOT) clock-report CHECKS_DIR=$(FINAL_CHECKS) CLOCK_ODB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.spef || failed="$$failed clock-report"; \
@@ -165,7 +167,7 @@ signoff-frozen: $(BUILD)/final.gds $(VIEWS)/mamey_tex.lef
 
 signoff-eco: $(ECO_BUILD)/final.gds handoff
 	@failed=""; \
-	cd $(ROOT) && signoff run signoff/mamey_tex_eco.toml --out $(SIGNOFF_OUT)/mamey_tex_eco -j 8 || failed="$$failed signoff"; \
+	cd $(ROOT) && signoff run signoff/mamey_tex_eco.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/mamey_tex_eco -j 8 || failed="$$failed signoff"; \
 	$(MAKE) -C $(ROOT) changed-share || failed="$$failed changed-share"; \
 	$(MAKE) -C $(ROOT) scan-shift CHECKS_DIR=$(ECO_CHECKS) SCAN_ODB=$(ECO_BUILD)/final.odb || failed="$$failed scan-shift"; \
 	$(MAKE) -C $(ROOT) clock-report CHECKS_DIR=$(ECO_CHECKS) CLOCK_ODB=$(ECO_BUILD)/final.odb CLOCK_SPEF=$(ECO_BUILD)/final.spef || failed="$$failed clock-report"; \
