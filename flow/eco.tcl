@@ -117,7 +117,33 @@ if {[llength $categories]} {
   puts "eco: [$category getMarkerCount] router markers in 6_route.odb ([$category getName]), on [llength $marker_nets] nets"
 }
 
-if {$worst >= 0.0 && !$slew_violations && !$cap_violations && ![llength $marker_nets]} {
+# setup margin for the kit update
+# ECO_SETUP_MARGIN (ps) asks for that much setup slack at SS on every flop endpoint. The
+# default of 30 ps covers the 28.5 ps that the kit-update trial calls for (its measured loss of
+# 18.5 ps plus 10 ps); 0 turns the step off. An endpoint under it gets its clock later by delay
+# buffers in front of its own CLK pin (useful skew), so that no cell of the data path changes.
+# The buffers stay only if the flop then meets the margin on its data pin and on its outgoing
+# paths, and keeps 5 ps of hold on its data and scan pins at every corner; otherwise they are
+# taken out again and the endpoint is reported.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? double($::env(ECO_SETUP_MARGIN)) : 30.0}]
+set skew_buffer BUFx2_ASAP7_75t_L
+set skew_hold 5.0
+set skew_plan {}
+set skewed 0
+set dbu [$block getDbUnitsPerMicron]
+proc flop_slacks {flop} {
+  return [list [get_property [get_pins $flop/D] slack_max] [get_property [get_pins $flop/QN] slack_max] \
+    [get_property [get_pins $flop/D] slack_min] [get_property [get_pins $flop/SI] slack_min]]
+}
+set skew_endpoints {}
+if {$setup_margin > 0.0} {
+  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $setup_margin]
+  set skew_endpoints [lmap path $paths {get_property $path endpoint}]
+  puts "eco: [llength $skew_endpoints] endpoints under the setup margin of $setup_margin ps at SS"
+}
+
+if {$worst >= 0.0 && !$slew_violations && !$cap_violations && ![llength $marker_nets] && ![llength $skew_endpoints]} {
   keep_routed "no timing or electrical violation and no router marker"
 }
 
@@ -141,6 +167,49 @@ if {$worst < 0.0} {
   unset_dont_use $fast_cells
   set_dont_use $dont_use
   repair_timing -setup -setup_margin 5
+}
+
+# useful skew for the setup margin, as planned above
+if {[llength $skew_endpoints]} {
+  foreach endpoint $skew_endpoints {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
+    set flop [$inst getName]
+    if {![string match SDFH* [[$inst getMaster] getName]] || [get_property $endpoint lib_pin_name] ne "D"} {
+      puts [format "eco: setup %.1f ps at %s, not a scan flop's data pin, left" \
+        [get_property $endpoint slack_max] [get_full_name $endpoint]]
+      continue
+    }
+    set pin [$inst findITerm CLK]
+    set leaf [$pin getNet]
+    lassign [$pin getAvgXY] found x y
+    set before [flop_slacks $flop]
+    set added {}
+    while {[lindex [flop_slacks $flop] 0] < $setup_margin && [llength $added] < 3} {
+      insert_buffer -net [[$pin getNet] getName] -load_pins [get_pins $flop/CLK] -buffer_cell $skew_buffer \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name core_clk_skew_$skewed -net_name core_clk_skew_$skewed
+      lappend added core_clk_skew_$skewed
+      incr skewed
+    }
+    lassign [flop_slacks $flop] setup outgoing hold_d hold_si
+    if {$setup < $setup_margin || $outgoing < $setup_margin || min($hold_d, $hold_si) < $skew_hold} {
+      $pin disconnect
+      $pin connect $leaf
+      foreach name $added {
+        set buffer [$block findInst $name]
+        set net [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+      }
+      puts [format "eco: %s: %d delay buffers gave setup %.1f ps, outgoing %.1f ps, hold %.1f and %.1f ps; taken out" \
+        $flop [llength $added] $setup $outgoing $hold_d $hold_si]
+      continue
+    }
+    dict set skew_plan $flop $added
+    puts [format "eco: %s: setup %.1f to %.1f ps, outgoing %.1f to %.1f ps, hold %.1f to %.1f ps at D and %.1f to %.1f ps at SI, %d delay buffers" \
+      $flop [lindex $before 0] $setup [lindex $before 1] $outgoing [lindex $before 2] $hold_d [lindex $before 3] $hold_si [llength $added]]
+  }
+  puts "eco: [dict size $skew_plan] flops clocked later by [expr {[llength [concat {*}[dict values $skew_plan]]]}] delay buffers for the setup margin of $setup_margin ps"
 }
 
 # placement of new and resized cells
@@ -220,5 +289,8 @@ write_db $build/6_eco.odb
 # timing after the ECO
 extract $build/6_eco.spef
 report_eco after
+dict for {flop added} $skew_plan {
+  puts [format "eco: %s after: setup %.1f ps, outgoing %.1f ps, hold %.1f ps at D and %.1f ps at SI" $flop {*}[flop_slacks $flop]]
+}
 puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after the ECO"
 puts "eco: $violations router violations"
