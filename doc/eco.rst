@@ -73,11 +73,11 @@ its own into ``build/mamey_tex_eco/``. ``make eco-finish`` runs them in order.
      - ``flow/finish.tcl`` and ``flow/drc.tcl`` of the frozen flow with the kit's files: fillers,
        database, DEF, netlist, extraction with the updated rules, the router's check, then GDS.
 
-Changes on run r7
+Changes on run r8
 -----------------
 
-The figures below come from the ECO stages run by ``make eco-repair`` and ``make eco-route`` on
-the final database of run r7. Setup is at SS and hold at FF, with the updated extraction wherever
+The figures below come from the ECO stages that ``make signoff`` ran in run r8, the
+clean-checkout build of release 1.0, on its frozen final database. Setup is at SS and hold at FF, with the updated extraction wherever
 a net has wires and the updated placement estimate for the nets that lost theirs.
 
 .. list-table::
@@ -110,8 +110,8 @@ a net has wires and the updated placement estimate for the nets that lost theirs
      - 7
      - the loads of the new hold buffers
 
-The changed share is therefore 0 of the frozen block's 45,816 standard cells (``make
-changed-share`` on the repaired database, limit 6%), with no banned instance left and the eight
+The changed share is therefore 0 of the frozen block's 45,817 standard cells (``make
+changed-share`` on the ECO's final database, limit 6%), with no banned instance left and the eight
 macros at their frozen places and orientations. The tree needed no repair step, since skew stayed
 under 72 ps.
 
@@ -122,43 +122,43 @@ Timing before and after
    :header-rows: 1
 
    * - Item
-     - Frozen r7, platform rules
+     - Frozen r8, platform rules
      - Before, updated rules
      - After repair, estimate
    * - func setup WNS at SS
-     - +19.9 ps
-     - +6.9 ps
-     - +9.7 ps
+     - +35.3 ps
+     - +15.3 ps
+     - +22.9 ps
    * - func hold WNS at FF
-     - +3.6 ps
-     - +4.8 ps
-     - +5.3 ps
+     - +4.3 ps
+     - +4.7 ps
+     - +5.0 ps
    * - func setup and hold TNS
      - 0
      - 0
      - 0
    * - shift setup WNS at SS, hold WNS at FF
-     - +430.2 ps, +3.7 ps (sign-off)
+     - +430.2 ps, +4.3 ps (sign-off)
      - +753.2 ps, +5.7 ps
      - not timed
    * - core clock insertion, flops and SRAM clock pins
-     - 253.3 to 322.5 ps
-     - 257.3 to 328.4 ps
+     - 254.0 to 322.8 ps
+     - 258.0 to 328.7 ps
      - up to 325.0 ps
    * - core clock skew
-     - 69.2 ps
-     - 71.1 ps
-     - 68.1 ps
+     - 68.8 ps
+     - 70.7 ps
+     - 67.7 ps
    * - slew and capacitance violations
      - 0
      - 0
      - 0
    * - static IR drop, VDD and VSS
-     - 1.86% and 1.94%
+     - 1.85% and 1.94%
      - not run
      - 1.82% and 1.95% after routing (sign-off)
 
-The frozen column comes from the sign-off run of r7, the others from the ECO's stage reports.
+The frozen column comes from the sign-off run of r8, the others from the ECO's stage reports.
 In shift mode sign-off's worst setup path is the crossing from ``ack_busy`` to ``held_word``,
 bounded by its maximum delay, at +430.2 ps, while the ECO's report gives +753.2 ps with the
 updated rules. That difference has not been traced.
@@ -168,7 +168,7 @@ Routing
 
 3,802 nets had changed: 3,786 whose cells the swap moved, 8 that repair took up, and the nets of
 the new buffers. Only those lost their wires. The detailed router still made its passes over the
-whole die, with 3,932, 381, 341 and then 0 markers, in 70 minutes on 8 threads, and needed no
+whole die, with 3,808, 295, 241, 1 and then 0 markers, in 76.7 minutes on 8 threads, and needed no
 restart after DRT-1231.
 
 After routing
@@ -181,26 +181,26 @@ The finished ECO database, extracted with the updated rules (``finish`` lines of
    :header-rows: 1
 
    * - Item
-     - Frozen r7, platform rules
+     - Frozen r8, platform rules
      - ECO'd, updated rules
    * - func setup WNS and TNS at SS
-     - +19.9 ps, 0
-     - +7.1 ps, 0
+     - +35.3 ps, 0
+     - +16.5 ps, 0
    * - func hold WNS and TNS at FF
      - +3.6 ps, 0
-     - +3.2 ps, 0
+     - +3.0 ps, 0
    * - slew and capacitance violations
      - 0 and 0
      - 0 and 0
    * - core clock insertion, flops and SRAM clock pins
-     - 253.3 to 322.5 ps
-     - 258.0 to 326.5 ps
+     - 254.0 to 322.8 ps
+     - 257.8 to 326.7 ps
    * - core clock skew
-     - 69.2 ps
-     - 68.5 ps
+     - 68.8 ps
+     - 68.8 ps
    * - SLVT share
-     - 25.1% of 45,816
-     - 25.1% of 45,824
+     - 25.1% of 45,817
+     - 25.1% of 45,825
    * - utilization
      - 56.8%
      - 57.1%
@@ -209,13 +209,13 @@ The finished ECO database, extracted with the updated rules (``finish`` lines of
      - 0
    * - changed share, banned cells aside
      -
-     - 0 of 45,816 (0.00%)
+     - 0 of 45,817 (0.00%)
    * - router check markers after fillers, off the checker's tile lines
      - 413, 2
-     - 419, 2
+     - 431, 3
 
 ``signoff run signoff/mamey_tex_eco.toml`` on this database, with the updated rules at SS, TT and
-FF, gave ``SIGNOFF PASS mamey_tex_eco: 29 passed``. Its [frozen] check found logic, pins, pin order
+FF, gave ``SIGNOFF PASS mamey_tex_eco: 28 passed`` (the lock check is not applicable in a clean clone). Its [frozen] check found logic, pins, pin order
 and outline unchanged, its goals counted 1,902 moved cells (the legalized INVx2, limit 2,748) and
 64.5 ps of skew, and static IR drop was 1.82% on VDD and 1.95% on VSS at 68.4 mW. The figures that
 rest on the typical-only SRAM view are estimates, as for the frozen block.

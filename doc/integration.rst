@@ -56,17 +56,17 @@ Clocks
    :widths: 40 30 30
 
    * - Clock arrival at SS, extracted
-     - Frozen block, run r7
-     - With the kit update, before the ECO
+     - Frozen block, run r8
+     - ECO'd block (hand-off), run r8
    * - flops and SRAM clock pins, earliest to latest
-     - 253.3 to 322.5 ps
-     - 257.3 to 328.4 ps
+     - 254.0 to 322.8 ps
+     - 257.8 to 326.7 ps
    * - skew
-     - 69.2 ps
-     - 71.1 ps
+     - 68.8 ps
+     - 68.8 ps
    * - clock gate pins, earliest
-     - 165.1 ps
-     - 168.2 ps
+     - 165.8 ps
+     - 169.0 ps
 
 The parent should balance its leaf against the latency in the delivered timing model, which is written from the ECO'd block, rather than against these figures.
 
@@ -111,9 +111,9 @@ Every data output is driven straight from a register, and ``tex_ready`` and ``sm
 Power and IR
 ------------
 
-The block has one supply pair, VDD and VSS, at 0.7 V nominal and 0.63 V at SS. Its supply pins are the VDD and VSS stripes on M9. Its power at SS on the running stream of the workload test is 68.0 mW in run r7, of which the eight SRAMs take 48.8 mW. The SRAM figure is their Liberty power plus the budget of 3 mW each, so it is an estimate.
+The block has one supply pair, VDD and VSS, at 0.7 V nominal and 0.63 V at SS. Its supply pins are the VDD and VSS stripes on M9. Its power at SS on the running stream of the workload test is 68.4 mW for the ECO'd block of run r8 (68.0 mW frozen), of which the eight SRAMs take 48.8 mW. The SRAM figure is their Liberty power plus the budget of 3 mW each, so it is an estimate.
 
-The block keeps static IR drop within 3% per rail, 18.9 mV at SS, measured from the points at which the parent's supply reaches its M9 pins. Run r7 gives 1.86% on VDD and 1.94% on VSS with those points 40 um apart. The drop in the parent's grid and bumps above those points belongs to the parent's own budget, since the drops of the two levels add. The block's figure assumes that every M9 supply stripe is fed at points no more than about 40 um apart along its length. Fed only at the block edges, one stripe would drop about 23 mV (estimate), which exceeds the block's whole budget.
+The block keeps static IR drop within 3% per rail, 18.9 mV at SS, measured from the points at which the parent's supply reaches its M9 pins. The ECO'd block of run r8 gives 1.82% on VDD and 1.95% on VSS with those points 40 um apart. The drop in the parent's grid and bumps above those points belongs to the parent's own budget, since the drops of the two levels add. The block's figure assumes that every M9 supply stripe is fed at points no more than about 40 um apart along its length. Fed only at the block edges, one stripe would drop about 23 mV (estimate), which exceeds the block's whole budget.
 
 Supply connection
 ~~~~~~~~~~~~~~~~~

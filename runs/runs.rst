@@ -206,10 +206,32 @@ Every run is the full design at WEIGHT_BITS 9, on 8 threads. Setup is at SS and 
      - 45,824
      -
      - 25.1%
+   * - r8
+     - a23014b
+     - ECO stage with the setup margin, extracted
+     - +35.3
+     - 0
+     - +4.1
+     - 0 (global route)
+     - 0
+     - 45,817
+     - 6,257
+     - 25.1%
+   * - r8 ECO
+     - a23014b
+     - kit-update ECO, routed, updated extraction
+     - +16.5
+     - 0
+     - +3.0
+     - 0 (global route)
+     - 0
+     - 45,825
+     -
+     - 25.1%
 
 
-Run d1 ended with 4 router markers (M4 spacing at the abutted macro rows); r5 was stopped in detailed routing. Runs up to r5 give the time of day of their RTL, and later runs its commit. Run r6 is the first routed run of the current RTL and carries the first full sign-off run. Run r7 is the first that passes sign-off, and the row r7 ECO is the kit-update ECO on its final database, described in "MAMEY-TEX kit-update ECO".
+Run d1 ended with 4 router markers (M4 spacing at the abutted macro rows); r5 was stopped in detailed routing. Runs up to r5 give the time of day of their RTL, and later runs its commit. Run r6 is the first routed run of the current RTL and carries the first full sign-off run. Run r7 is the first that passes sign-off, and the row r7 ECO is the kit-update ECO on its final database. Run r8 is the clean-checkout ``make signoff`` of release 1.0: r7's stages, byte for byte up to routing, and the routing ECO stage with the setup margin for the kit update; the row r8 ECO is its kit-update ECO, described in "MAMEY-TEX kit-update ECO".
 
-Records: ``r7_route.rst`` (the routing stage with measured margins and the chains restitched by clock leaf), ``r6_margins.rst`` (the estimate errors, hold buffers and kit-update trial measured on r6, and two rejected skew attempts), ``r6_route.rst`` (the first routed run of the current RTL, its clock slew fix and the first full sign-off run), ``d1_route.rst`` (the first detailed route and its four markers), ``r5_route.rst`` (the routing stage on the RTL before the S13 sample register), ``r1_placement.rst`` (first placement and the SLVT share), ``r3_clock_tree.rst`` (the trial tree against review finding R3), ``size.rst`` (the cell counts behind WEIGHT_BITS).
+Records: ``r8_signoff.rst`` (the setup margin by useful skew, its trial on r7, and the clean-checkout sign-off of both levels), ``r7_route.rst`` (the routing stage with measured margins and the chains restitched by clock leaf), ``r6_margins.rst`` (the estimate errors, hold buffers and kit-update trial measured on r6, and two rejected skew attempts), ``r6_route.rst`` (the first routed run of the current RTL, its clock slew fix and the first full sign-off run), ``d1_route.rst`` (the first detailed route and its four markers), ``r5_route.rst`` (the routing stage on the RTL before the S13 sample register), ``r1_placement.rst`` (first placement and the SLVT share), ``r3_clock_tree.rst`` (the trial tree against review finding R3), ``size.rst`` (the cell counts behind WEIGHT_BITS).
 
-``signoff.csv`` holds the main sign-off figures of run r7, written by ``signoff run signoff/mamey_tex.toml --record``. Later sign-off runs compare their figures with it.
+``signoff.csv`` holds the main sign-off figures of run r8 for both levels, written by the two sign-off runs of its ``make signoff`` (``--record``). Later sign-off runs compare their figures with it.
