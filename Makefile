@@ -9,7 +9,7 @@ export BUILD_DIR := $(BUILD)
 export SDC ?= $(ROOT)/constraints/func.sdc
 
 RTL := $(sort $(wildcard $(ROOT)/rtl/*.sv))
-SETUP := $(ROOT)/flow/setup.tcl $(ROOT)/flow/dont_use.txt
+SETUP := $(ROOT)/flow/setup.tcl $(ROOT)/flow/libraries.tcl $(ROOT)/flow/dont_use.txt
 
 # synthesis by ORFS
 # DONT_USE_CELLS goes on make's command line because the platform overwrites it. DFFHQx4 has
@@ -25,6 +25,14 @@ ORFS_ARGS := -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
 OPENROAD := $(ROOT)/flow/openroad.sh
+
+# memory lock
+# A detailed route takes 17 to 24 GB and the router check after fillers about 35 GB, so two
+# levels built side by side on one machine share a lock: routes take it shared, the router
+# check and the ECO's whole-die route take it alone.
+MEMORY_LOCK ?= /tmp/mamey_tex_memory.lock
+ROUTE_LOCK = flock -s $(MEMORY_LOCK)
+CHECK_LOCK = flock -x $(MEMORY_LOCK)
 
 # content keys
 # a stage runs again only when the content of one of its inputs has changed. each key is
@@ -113,6 +121,7 @@ $(filter-out $(KIT)/banned.txt,$(KIT_FILES)): $(KIT)/banned.txt ;
 include $(ROOT)/eco/kit_update.mk
 include $(ROOT)/eco/eco.mk
 include $(ROOT)/eco/handoff.mk
+include $(ROOT)/flow/compact.mk
 
 $(ECO_KEYS)/before.key: $(BUILD)/final.odb $(KIT_FILES)
 

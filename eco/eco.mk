@@ -53,17 +53,20 @@ $(ECO_BUILD)/2_repair.odb: $(ECO_KEYS)/repair.key
 	$(ECO_RUN) $(OPENROAD) eco/repair.tcl > $(ECO_LOGS)/repair.log 2>&1 || { rm -f $@; tail -30 $(ECO_LOGS)/repair.log; exit 1; }
 	@grep "^repair" $(ECO_LOGS)/repair.log
 
-# The detailed route takes about 20 GB, so it does not start with less than ECO_ROUTE_MEMORY
-# GB available.
+# The detailed route takes about 20 GB. It waits for the memory lock on its own, and then does
+# not start with less than ECO_ROUTE_MEMORY GB available.
 $(ECO_KEYS)/route.key: $(ECO_BUILD)/2_repair.odb $(ECO_BUILD)/0_before.odb FORCE
 	$(call eco_key,$(ECO_BUILD)/2_repair.odb $(ECO_BUILD)/0_before.odb $(ECO_INPUTS) $(ROOT)/eco/route.tcl)
 
 $(ECO_BUILD)/3_route.odb: $(ECO_KEYS)/route.key
-	@available=$$(awk '/^MemAvailable/ {print int($$2 / 1048576)}' /proc/meminfo); \
-	if [ "$$available" -lt $(ECO_ROUTE_MEMORY) ]; then \
-	  echo "eco-route: $$available GB available, $(ECO_ROUTE_MEMORY) GB needed"; exit 1; \
-	fi
-	$(ECO_RUN) $(OPENROAD) eco/route.tcl > $(ECO_LOGS)/route.log 2>&1 || { tail -30 $(ECO_LOGS)/route.log; exit 1; }
+	@( flock -x 9; \
+	  available=$$(awk '/^MemAvailable/ {print int($$2 / 1048576)}' /proc/meminfo); \
+	  if [ "$$available" -lt $(ECO_ROUTE_MEMORY) ]; then \
+	    echo "eco-route: $$available GB available, $(ECO_ROUTE_MEMORY) GB needed"; exit 1; \
+	  fi; \
+	  echo "$(ECO_RUN) $(OPENROAD) eco/route.tcl"; \
+	  $(ECO_RUN) $(OPENROAD) eco/route.tcl > $(ECO_LOGS)/route.log 2>&1 || { tail -30 $(ECO_LOGS)/route.log; exit 1; } \
+	) 9>$(MEMORY_LOCK)
 	@grep -E "^route|DRT-0199" $(ECO_LOGS)/route.log | tail -8
 
 # The frozen flow's finishing and router check serve here too, with the kit's files.
@@ -76,7 +79,7 @@ $(ECO_KEYS)/finish.key: $(ECO_BUILD)/3_route.odb FORCE
 $(ECO_BUILD)/final.odb: $(ECO_KEYS)/finish.key
 	$(ECO_FLOW_RUN) FINISH_INPUT=3_route.odb $(OPENROAD) flow/finish.tcl > $(ECO_LOGS)/finish.log 2>&1 || { rm -f $@; tail -30 $(ECO_LOGS)/finish.log; exit 1; }
 	@grep "^finish" $(ECO_LOGS)/finish.log
-	$(ECO_FLOW_RUN) $(OPENROAD) flow/drc.tcl > $(ECO_LOGS)/final_drc.log 2>&1 || { tail -30 $(ECO_LOGS)/final_drc.log; exit 1; }
+	$(ECO_FLOW_RUN) $(CHECK_LOCK) $(OPENROAD) flow/drc.tcl > $(ECO_LOGS)/final_drc.log 2>&1 || { tail -30 $(ECO_LOGS)/final_drc.log; exit 1; }
 	@grep -E "^drc" $(ECO_LOGS)/final_drc.log
 
 $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef: $(ECO_BUILD)/final.odb ;

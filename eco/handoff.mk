@@ -50,7 +50,7 @@ changed-share-fault:
 # GDS, netlist, abstract, SPEF, Liberty at SS and FF, and the SDC of both modes, each view
 # written by flow/views.tcl in a session of its own.
 HANDOFF_INPUTS = $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef $(ECO_BUILD)/final.gds $(RCX_RULES) \
-  flow/views.tcl constraints/func.sdc constraints/shift.sdc
+  flow/views.tcl flow/libraries.tcl constraints/func.sdc constraints/shift.sdc
 VIEWS_RUN = BUILD_DIR=$(ECO_BUILD) $(HANDOFF_OPENROAD) flow/views.tcl
 
 handoff: $(HANDOFF)/SHA256SUMS

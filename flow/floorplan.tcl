@@ -34,14 +34,27 @@ if {[llength $macros] != 8} {
 # outline
 # the die is 1.3 wide to 1 high. the core inside a margin of 2.16 um (eight rows, 45 M4
 # tracks) is sized so that cells and macros fill 54% of it, then snapped to rows and sites.
-set utilization 0.54
+# a derivative gives its die (width and height in um, on the row and site grid) in
+# FLOORPLAN_DIE instead.
 set margin 2.16
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set die_height [expr {(4.6 * $margin + sqrt(21.16 * $margin ** 2 - 5.2 * (4 * $margin ** 2 - $core_target))) / 2.6}]
-set core_height [expr {ceil(($die_height - 2 * $margin) / 0.27) * 0.27}]
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width [expr {round(1.3 * $die_height * 1000) / 1000.0}]
-set core_width [expr {floor(($die_width - 2 * $margin) / 0.054) * 0.054}]
+if {[info exists ::env(FLOORPLAN_DIE)]} {
+  lassign $::env(FLOORPLAN_DIE) die_width die_height
+  set core_width [expr {$die_width - 2 * $margin}]
+  set core_height [expr {$die_height - 2 * $margin}]
+  foreach {size step} [list $core_width 0.054 $core_height 0.27] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+      error "core size $size um is off the $step um grid"
+    }
+  }
+} else {
+  set utilization 0.54
+  set core_target [expr {($cell_area + $macro_area) / $utilization}]
+  set die_height [expr {(4.6 * $margin + sqrt(21.16 * $margin ** 2 - 5.2 * (4 * $margin ** 2 - $core_target))) / 2.6}]
+  set core_height [expr {ceil(($die_height - 2 * $margin) / 0.27) * 0.27}]
+  set die_height [expr {$core_height + 2 * $margin}]
+  set die_width [expr {round(1.3 * $die_height * 1000) / 1000.0}]
+  set core_width [expr {floor(($die_width - 2 * $margin) / 0.054) * 0.054}]
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
@@ -55,17 +68,24 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, co
 # row [even R, FN][channel][odd R, N][even R, FN][channel][odd R, N]. every bank's pins face a
 # channel and the middle two abut back to back. positions are snapped to 0.432 um in x (sites,
 # M3 and M5 tracks) and 2.16 um in y (rows and M4 tracks, which puts every pin on a track).
-set channel 15.12
+set channel [expr {[info exists ::env(FLOORPLAN_CHANNEL)] ? $::env(FLOORPLAN_CHANNEL) : 15.12}]
 set macro_width 16.72
 set macro_height 42.0
 set block_width [expr {4 * $macro_width + 2 * $channel}]
 # the rows stand 1.2 um apart, which puts the north row on the 2.16 um grid too. abutted rows
 # left the lowest pin of each north bank (rd_out[0], 48 nm above its edge) too close to the
 # obstruction of the bank below, and the router left an M4 spacing marker at each of four.
-set row_gap 1.2
+set row_gap [expr {[info exists ::env(FLOORPLAN_ROW_GAP)] ? $::env(FLOORPLAN_ROW_GAP) : 1.2}]
 set block_height [expr {2 * $macro_height + $row_gap}]
-set block_x [expr {round(($die_width - $block_width) / 2 / 0.432) * 0.432}]
-set block_y [expr {round(($die_height - $block_height) / 2 / 2.16) * 2.16}]
+# FLOORPLAN_BLOCK moves the block's lower left corner off the centre (x and y in um).
+if {[info exists ::env(FLOORPLAN_BLOCK)]} {
+  lassign $::env(FLOORPLAN_BLOCK) block_x block_y
+  set block_x [expr {round($block_x / 0.432) * 0.432}]
+  set block_y [expr {round($block_y / 2.16) * 2.16}]
+} else {
+  set block_x [expr {round(($die_width - $block_width) / 2 / 0.432) * 0.432}]
+  set block_y [expr {round(($die_height - $block_height) / 2 / 2.16) * 2.16}]
+}
 set column_x [list \
   $block_x \
   [expr {$block_x + $macro_width + $channel}] \

@@ -15,7 +15,8 @@ proc report_stage {label} {
 # global placement
 # synthesis buffers are taken out first so that repair places its own from the layout.
 remove_buffers
-global_placement -timing_driven -routability_driven -density 0.60
+set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
+global_placement -timing_driven -routability_driven -density $density
 report_stage "global placement"
 
 # scan chains

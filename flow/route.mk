@@ -18,7 +18,7 @@ $(KEYS)/6_route.key: $(BUILD)/5_cts.odb FORCE
 
 $(BUILD)/6_route.odb: $(KEYS)/6_route.key
 	@mkdir -p $(LOGS)
-	cd $(ROOT) && $(OPENROAD) flow/route.tcl > $(LOGS)/6_route.log 2>&1 || { tail -30 $(LOGS)/6_route.log; exit 1; }
+	cd $(ROOT) && $(ROUTE_LOCK) $(OPENROAD) flow/route.tcl > $(LOGS)/6_route.log 2>&1 || { tail -30 $(LOGS)/6_route.log; exit 1; }
 	@grep -E "^(clock tree|repair_design|timing repair|threshold flavours|global route|detailed route)" $(LOGS)/6_route.log || true
 	@grep -E "GRT-0018|DRT-0199" $(LOGS)/6_route.log | tail -2 || true
 
@@ -28,7 +28,7 @@ $(KEYS)/6_eco.key: $(BUILD)/6_route.odb FORCE
 
 $(BUILD)/6_eco.odb: $(KEYS)/6_eco.key
 	@mkdir -p $(LOGS)
-	cd $(ROOT) && $(OPENROAD) flow/eco.tcl > $(LOGS)/6_eco.log 2>&1 || { tail -30 $(LOGS)/6_eco.log; exit 1; }
+	cd $(ROOT) && $(ROUTE_LOCK) $(OPENROAD) flow/eco.tcl > $(LOGS)/6_eco.log 2>&1 || { tail -30 $(LOGS)/6_eco.log; exit 1; }
 	@grep -E "^eco" $(LOGS)/6_eco.log || true
 
 # The router's check runs in a second session, since it needs 35 GB on its own.
@@ -39,7 +39,7 @@ $(BUILD)/final.odb: $(KEYS)/final.key
 	@mkdir -p $(LOGS)
 	cd $(ROOT) && $(OPENROAD) flow/finish.tcl > $(LOGS)/final.log 2>&1 || { tail -30 $(LOGS)/final.log; exit 1; }
 	@grep -E "^finish" $(LOGS)/final.log || true
-	cd $(ROOT) && $(OPENROAD) flow/drc.tcl > $(LOGS)/final_drc.log 2>&1 || { tail -30 $(LOGS)/final_drc.log; exit 1; }
+	cd $(ROOT) && $(CHECK_LOCK) $(OPENROAD) flow/drc.tcl > $(LOGS)/final_drc.log 2>&1 || { tail -30 $(LOGS)/final_drc.log; exit 1; }
 	@grep -E "^drc" $(LOGS)/final_drc.log
 
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
@@ -54,7 +54,7 @@ $(BUILD)/final.gds: $(KEYS)/gds.key
 
 # One openroad session a Liberty corner, and one for the abstract, netlist and SDC.
 $(KEYS)/views.key: $(BUILD)/final.odb $(BUILD)/final.spef FORCE
-	$(call write_key,$(BUILD)/final.odb $(BUILD)/final.spef $(ROOT)/flow/views.tcl $(SDC),)
+	$(call write_key,$(BUILD)/final.odb $(BUILD)/final.spef $(ROOT)/flow/views.tcl $(ROOT)/flow/libraries.tcl $(SDC),)
 
 $(VIEWS)/mamey_tex.lef: $(KEYS)/views.key
 	@mkdir -p $(LOGS) $(VIEWS)

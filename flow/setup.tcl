@@ -6,15 +6,10 @@ set build $::env(BUILD_DIR)
 set sdc $::env(SDC)
 
 # corners
+source [file dirname [info script]]/libraries.tcl
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
-  foreach vt {L R SL} {
-    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_${date}.lib.gz
-    }
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
-  }
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+  read_corner_libraries $corner $tag
 }
 source $platform/liberty_suppressions.tcl
 

@@ -13,13 +13,8 @@ file mkdir $views
 set tag [dict get {slow SS fast FF abstract SS} $view]
 set corner [dict get {slow slow fast fast abstract slow} $view]
 define_corners $corner
-foreach vt {L R SL} {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_${date}.lib.gz
-  }
-  read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
-}
-read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+source [file dirname [info script]]/libraries.tcl
+read_corner_libraries $corner $tag
 source $platform/liberty_suppressions.tcl
 
 read_db $build/final.odb

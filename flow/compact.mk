@@ -1,0 +1,86 @@
+# mamey_tex_compact: the same RTL in a smaller outline, on the updated kit from synthesis on
+# Included by the main Makefile, whose ROOT, SETUP, SDC, OPENROAD, KIT, KIT_FILES, PYTHON and
+# FORCE it uses. The frozen flow's stage scripts serve here with the derivative's build folder,
+# the kit's dont-use list, RC set-up and extraction rules, and the outline and floorplan
+# settings below, which all go into every stage key.
+COMPACT := $(ROOT)/build/mamey_tex_compact
+COMPACT_KEYS := $(COMPACT)/keys
+COMPACT_LOGS := $(COMPACT)/logs
+
+# outline and floorplan
+COMPACT_DIE := 158.652 122.040
+COMPACT_UTILIZATION := 0.621
+COMPACT_BLOCK := 30.24 32.40
+COMPACT_CHANNEL := 15.12
+COMPACT_ROW_GAP := 1.2
+COMPACT_DENSITY := 0.70
+
+COMPACT_ENV := BUILD_DIR=$(COMPACT) DONT_USE_FILE=$(KIT)/dont_use.txt RC_SETUP=$(KIT)/setRC.tcl \
+  RCX_RULES=$(KIT)/rcx_patterns.rules FLOORPLAN_DIE="$(COMPACT_DIE)" FLOORPLAN_BLOCK="$(COMPACT_BLOCK)" \
+  FLOORPLAN_CHANNEL=$(COMPACT_CHANNEL) FLOORPLAN_ROW_GAP=$(COMPACT_ROW_GAP) PLACE_DENSITY=$(COMPACT_DENSITY) \
+  ECO_SETUP_MARGIN=0
+COMPACT_INPUTS := $(SETUP) $(SDC) $(KIT)/dont_use.txt $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules
+
+define compact_key
+	@mkdir -p $(COMPACT_KEYS)
+	@{ cd $(ROOT) && sha256sum $(patsubst $(ROOT)/%,%,$(1)); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: compact-synth compact-floorplan compact-pdn compact-scan compact-place compact-cts \
+  compact-route compact-eco compact-finish compact-gds compact-views
+
+compact-synth: $(COMPACT)/synth.v
+compact-floorplan: $(COMPACT)/1_floorplan.odb
+compact-pdn: $(COMPACT)/2_pdn.odb
+compact-scan: $(COMPACT)/3_scan.odb
+compact-place: $(COMPACT)/4_place.odb
+compact-cts: $(COMPACT)/5_cts.odb
+compact-route: $(COMPACT)/6_route.odb
+compact-eco: $(COMPACT)/6_eco.odb
+compact-finish: $(COMPACT)/final.odb
+compact-gds: $(COMPACT)/final.gds
+compact-views: $(COMPACT)/views/mamey_tex.lef
+
+# synthesis
+# Its own work folder and arguments. The dont-use list is the kit's list, banned cells
+# included, with every scan flop added, since the scan stage swaps flops after synthesis.
+COMPACT_ORFS_WORK := $(COMPACT)/orfs
+COMPACT_NETLIST := $(COMPACT_ORFS_WORK)/results/asap7/mamey_tex/base/1_2_yosys.v
+COMPACT_ORFS_ARGS := -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+  WORK_HOME=$(COMPACT_ORFS_WORK) \
+  FLOW_VARIANT=base \
+  SDC_FILE=$(SDC) \
+  NUM_CORES=$(NUM_CORES)
+COMPACT_DONT_USE = $$(grep -v '^\#' $(KIT)/dont_use.txt | tr '\n' ' ') SDF*
+
+$(COMPACT_KEYS)/synth.key: $(KIT)/dont_use.txt FORCE
+	$(call compact_key,$(RTL) $(ROOT)/flow/config.mk $(KIT)/dont_use.txt,$(filter-out SDC_FILE=%,$(COMPACT_ORFS_ARGS)) SDF*)
+
+$(COMPACT)/synth.v: $(COMPACT_KEYS)/synth.key
+	@mkdir -p $(COMPACT_LOGS)
+	$(MAKE) $(COMPACT_ORFS_ARGS) clean_synth > $(COMPACT_LOGS)/synth.log 2>&1
+	$(MAKE) $(COMPACT_ORFS_ARGS) DONT_USE_CELLS="$(COMPACT_DONT_USE)" $(COMPACT_NETLIST) >> $(COMPACT_LOGS)/synth.log 2>&1 \
+	  || { tail -30 $(COMPACT_LOGS)/synth.log; exit 1; }
+	cp $(COMPACT_NETLIST) $@
+	grep -E "Chip area for top module|cells$$" $(COMPACT_ORFS_WORK)/reports/asap7/mamey_tex/base/synth_stat.txt | tail -2
+
+# openroad stages
+define compact_stage
+$(COMPACT_KEYS)/$(1).key: $(2) $(KIT)/dont_use.txt FORCE
+	$$(call compact_key,$(2) $(COMPACT_INPUTS) $(ROOT)/flow/$(3).tcl $(4),$(COMPACT_ENV))
+
+$(COMPACT)/$(1).odb: $(COMPACT_KEYS)/$(1).key
+	@mkdir -p $(COMPACT_LOGS)
+	cd $(ROOT) && $(COMPACT_ENV) $(5) $(OPENROAD) flow/$(3).tcl > $(COMPACT_LOGS)/$(1).log 2>&1 || { tail -30 $(COMPACT_LOGS)/$(1).log; exit 1; }
+	@grep -E "^(floorplan|scan|global placement|repair_design|threshold flavours|detailed placement|placement|clock tree|timing repair|global route|detailed route|eco|finish)" $(COMPACT_LOGS)/$(1).log || true
+endef
+
+$(eval $(call compact_stage,1_floorplan,$(COMPACT)/synth.v,floorplan))
+$(eval $(call compact_stage,2_pdn,$(COMPACT)/1_floorplan.odb,pdn))
+$(eval $(call compact_stage,3_scan,$(COMPACT)/2_pdn.odb,scan))
+$(eval $(call compact_stage,4_place,$(COMPACT)/3_scan.odb,place))
+$(eval $(call compact_stage,5_cts,$(COMPACT)/4_place.odb,cts))
+$(eval $(call compact_stage,6_route,$(COMPACT)/5_cts.odb,route,,$(ROUTE_LOCK)))
+$(eval $(call compact_stage,6_eco,$(COMPACT)/6_route.odb,eco,,$(ROUTE_LOCK)))
