@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source $root/flow/routed.tcl
 
 set reports $eco_build/reports
 file mkdir $reports
@@ -34,35 +35,24 @@ if {$mode eq "func"} {
   file copy -force $frozen $eco_build/0_before.odb
   file mtime $eco_build/0_before.odb [clock seconds]
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $spef
-  file delete mamey_tex.totCap
+  extract $spef
 } elseif {![file exists $spef]} {
   error "no $spef, the functional session extracts it"
 }
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
+read_parasitics $spef
 
 # constraints of the built tree
 # The SDC sets port loads, which are timed wrongly until the SPEF is read again.
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
+read_parasitics $spef
 
 # timing
 # Both corners share the session, as in the frozen flow. Neither SDC creates a generated clock,
 # so no clock latency of one corner can reach the other.
-foreach {corner label} {slow SS fast FF} {
-  set setup [expr {1e12 * [sta::worst_slack_scene $corner max]}]
-  set setup_total [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner max]}]
-  set hold [expr {1e12 * [sta::worst_slack_scene $corner min]}]
-  set hold_total [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner min]}]
-  record [format "timing %s %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f" \
-    $mode $label $setup $setup_total $hold $hold_total]
+foreach row [corner_slacks] {
+  record [format "timing %s %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f" $mode {*}$row]
 }
 report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $reports/before_${mode}_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $reports/before_${mode}_hold.rpt

@@ -30,7 +30,7 @@ eco-gds: $(ECO_BUILD)/final.gds
 
 # The two modes cannot share a session, so the shift session reads the SPEF of the first.
 $(ECO_KEYS)/before.key: FORCE
-	$(call eco_key,$(FROZEN_ODB) $(ECO_INPUTS) $(ROOT)/constraints/shift.sdc $(ROOT)/flow/report_clock.tcl $(ROOT)/eco/before.tcl)
+	$(call eco_key,$(FROZEN_ODB) $(ECO_INPUTS) $(ROOT)/constraints/shift.sdc $(ROOT)/flow/report_clock.tcl $(ROOT)/eco/before.tcl $(ROOT)/flow/routed.tcl)
 
 $(ECO_BUILD)/0_before.odb: $(ECO_KEYS)/before.key
 	$(ECO_RUN) $(OPENROAD) eco/before.tcl > $(ECO_LOGS)/before_func.log 2>&1 || { rm -f $@; tail -30 $(ECO_LOGS)/before_func.log; exit 1; }
@@ -47,7 +47,7 @@ $(ECO_BUILD)/1_swap.odb: $(ECO_KEYS)/swap.key
 	@grep "^swap" $(ECO_LOGS)/swap.log
 
 $(ECO_KEYS)/repair.key: $(ECO_BUILD)/1_swap.odb FORCE
-	$(call eco_key,$(ECO_BUILD)/1_swap.odb $(ECO_INPUTS) $(ROOT)/eco/repair.tcl)
+	$(call eco_key,$(ECO_BUILD)/1_swap.odb $(ECO_INPUTS) $(ROOT)/eco/repair.tcl $(ROOT)/flow/routed.tcl)
 
 $(ECO_BUILD)/2_repair.odb: $(ECO_KEYS)/repair.key
 	$(ECO_RUN) $(OPENROAD) eco/repair.tcl > $(ECO_LOGS)/repair.log 2>&1 || { rm -f $@; tail -30 $(ECO_LOGS)/repair.log; exit 1; }
@@ -56,7 +56,7 @@ $(ECO_BUILD)/2_repair.odb: $(ECO_KEYS)/repair.key
 # The detailed route takes about 20 GB. It waits for the memory lock on its own, and then does
 # not start with less than ECO_ROUTE_MEMORY GB available.
 $(ECO_KEYS)/route.key: $(ECO_BUILD)/2_repair.odb $(ECO_BUILD)/0_before.odb FORCE
-	$(call eco_key,$(ECO_BUILD)/2_repair.odb $(ECO_BUILD)/0_before.odb $(ECO_INPUTS) $(ROOT)/eco/route.tcl)
+	$(call eco_key,$(ECO_BUILD)/2_repair.odb $(ECO_BUILD)/0_before.odb $(ECO_INPUTS) $(ROOT)/eco/route.tcl $(ROOT)/flow/routed.tcl)
 
 $(ECO_BUILD)/3_route.odb: $(ECO_KEYS)/route.key
 	@( flock -x 9; \
@@ -74,7 +74,7 @@ ECO_FLOW_RUN := $(ECO_RUN) BUILD_DIR=$(ECO_BUILD) DONT_USE_FILE=$(KIT)/dont_use.
   RCX_RULES=$(KIT)/rcx_patterns.rules
 
 $(ECO_KEYS)/finish.key: $(ECO_BUILD)/3_route.odb FORCE
-	$(call eco_key,$(ECO_BUILD)/3_route.odb $(ECO_INPUTS) $(ROOT)/flow/finish.tcl $(ROOT)/flow/drc.tcl)
+	$(call eco_key,$(ECO_BUILD)/3_route.odb $(ECO_INPUTS) $(ROOT)/flow/finish.tcl $(ROOT)/flow/routed.tcl $(ROOT)/flow/drc.tcl)
 
 $(ECO_BUILD)/final.odb: $(ECO_KEYS)/finish.key
 	$(ECO_FLOW_RUN) FINISH_INPUT=3_route.odb $(OPENROAD) flow/finish.tcl > $(ECO_LOGS)/finish.log 2>&1 || { rm -f $@; tail -30 $(ECO_LOGS)/finish.log; exit 1; }

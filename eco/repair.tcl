@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source $root/flow/routed.tcl
 read_stage 1_swap.odb
 
 set block [ord::get_db_block]
@@ -16,13 +17,8 @@ set skew_limit 72.0
 set insertion_limit 350.0
 
 proc report_repair {stage} {
-  foreach {corner label} {slow SS fast FF} {
-    set setup [expr {1e12 * [sta::worst_slack_scene $corner max]}]
-    set setup_total [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner max]}]
-    set hold [expr {1e12 * [sta::worst_slack_scene $corner min]}]
-    set hold_total [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner min]}]
-    puts [format "repair %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
-      $stage $label $setup $setup_total $hold $hold_total]
+  foreach row [corner_slacks] {
+    puts [format "repair %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $stage {*}$row]
   }
   puts "repair $stage: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }
@@ -32,20 +28,8 @@ proc clock_sinks {} {
   global block
   report_worst_slack -max -digits 1 > /dev/null
   set sinks {}
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match SDF* $master] || [string match DFF* $master]} {
-      set kind flops
-      set term CLK
-    } elseif {[string match ICG* $master]} {
-      set kind gates
-      set term CLK
-    } elseif {$master eq "fakeram_256x64"} {
-      set kind macros
-      set term clk
-    } else {
-      continue
-    }
+  foreach sink [clock_pins $block] {
+    lassign $sink kind inst term
     set pin [get_pins [$inst getName]/$term]
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
     if {$path eq "NULL" || $path eq "" || ![regexp {\mcore_clk\M} [$path tag]]} {
@@ -74,25 +58,10 @@ proc clock_figures {sinks} {
 }
 
 # parasitics of the swapped database
-# Extraction rewrites every wire in its own order and drops the router's patches. Each wire is
-# copied aside first and put back afterwards, so that the routing carried on is the router's.
-set copies {}
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set copy [odb::dbWire_create $block]
-    $copy append $wire
-    lappend copies $net $copy
-  }
-}
+set copies [set_wires_aside $block]
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/1_swap.spef
-file delete mamey_tex.totCap
-foreach {net copy} $copies {
-  $copy attach $net
-}
-$block destroyParasitics [$block getNets]
+extract $build/1_swap.spef
+put_wires_back $block $copies
 
 # constraints of the built tree
 # The placement estimate comes first so that the nets of moved cells, which lost their wires
@@ -102,14 +71,10 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/1_swap.spef
-}
+read_parasitics $build/1_swap.spef
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/1_swap.spef
-}
+read_parasitics $build/1_swap.spef
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] ne "NULL" || ![llength [$net getITerms]]
@@ -268,7 +233,6 @@ if {$skew > $skew_limit} {
 # placement of new and resized cells
 set added {}
 set resized {}
-set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -276,16 +240,9 @@ foreach inst [$block getInsts] {
     dict incr added $master
   } elseif {[dict get $masters $name] ne $master} {
     dict incr resized "[dict get $masters $name] $master"
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+place_changed $block $masters
 
 set total 0
 dict for {master count} $added {

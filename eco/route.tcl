@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source $root/flow/routed.tcl
 read_stage 2_repair.odb
 
 set block [ord::get_db_block]
@@ -126,26 +127,8 @@ if {$unguided} {
 }
 
 # detailed route
-# After an ECO the router can stop with DRT-1231 (a pin without an access point) on a net that
-# the ECO did not touch. The wires of each such net are taken up too and the router runs again.
 set start [clock seconds]
-set attempts 0
-while {[catch {tee -file $reports/route.log \
-    [list detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 20 -verbose 1]} message]} {
-  set source [open $reports/route.log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $source]]
-  close $source
-  if {$message ne "DRT-1231" || ![llength $pins] || [incr attempts] > 3} {
-    error $message
-  }
-  foreach {match pin} $pins {
-    set net [[$block findITerm $pin] getNet]
-    puts "route: DRT-1231 on $pin, wires of [$net getName] taken up"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
+set attempts [route_eco $block $reports/route.log $reports/route_drc.rpt route]
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 set source [open $reports/route.log]
 set passes [llength [regexp -all -inline {DRT-0195\]} [read $source]]]

@@ -1,27 +1,15 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/routed.tcl
 read_stage 6_route.odb
 
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
 
-proc extract {spef} {
-  global rcx_rules
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $spef
-  file delete mamey_tex.totCap
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
-
 proc report_eco {stage} {
   set worst 0.0
-  foreach {corner label} {slow SS fast FF} {
-    set setup [expr {1e12 * [sta::worst_slack_scene $corner max]}]
-    set total [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner max]}]
-    set hold [expr {1e12 * [sta::worst_slack_scene $corner min]}]
-    set hold_total [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner min]}]
+  foreach row [corner_slacks] {
+    lassign $row label setup total hold hold_total
     puts [format "eco %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
       $stage $label $setup $total $hold $hold_total]
     set worst [expr {min($worst, $setup, $hold)}]
@@ -60,32 +48,18 @@ proc routed_pins {block} {
 }
 
 # parasitics of the routed database
-# Extraction rewrites every wire in its own order and drops the router's patches. Each wire is
-# copied aside first and put back afterwards, so that the routing carried on is the router's.
-set copies {}
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set copy [odb::dbWire_create $block]
-    $copy append $wire
-    lappend copies $net $copy
-  }
-}
+set copies [set_wires_aside $block]
 define_process_corner -ext_model_index 0 X
 extract $build/6_route.spef
-foreach {net copy} $copies {
-  $copy attach $net
-}
-$block destroyParasitics [$block getNets]
+read_parasitics $build/6_route.spef
+put_wires_back $block $copies
 
 # constraints of the built tree
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_route.spef
-}
+read_parasitics $build/6_route.spef
 set worst [report_eco routed]
 
 # electrical limits
@@ -215,23 +189,15 @@ if {[llength $skew_endpoints]} {
 # placement of new and resized cells
 set added 0
 set resized 0
-set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name]} {
     incr added
   } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
     incr resized
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+place_changed $block $masters
 
 # wires to route again
 set pins_after [routed_pins $block]
@@ -259,27 +225,9 @@ if {![llength $reroute]} {
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
 # detailed route
-# After an ECO the router can stop with DRT-1231 (a pin without an access point) on a net that
-# the ECO did not touch. The wires of each such net are taken up too and the router runs again.
 # The router stops after 20 passes. The markers left in the first routed run were all there
 # from its 6th pass to its 64th, so passes beyond 20 only cost time.
-set attempts 0
-while {[catch {tee -file $reports/eco_route.log \
-    [list detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 20 -verbose 1]} message]} {
-  set source [open $reports/eco_route.log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $source]]
-  close $source
-  if {$message ne "DRT-1231" || ![llength $pins] || [incr attempts] > 3} {
-    error $message
-  }
-  foreach {match pin} $pins {
-    set net [[$block findITerm $pin] getNet]
-    puts "eco: DRT-1231 on $pin, wires of [$net getName] taken up"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
+route_eco $block $reports/eco_route.log $reports/eco_drc.rpt eco
 set violations [detailed_route_num_drvs]
 check_antennas -report_file $reports/antennas_eco.rpt
 
@@ -288,6 +236,7 @@ write_db $build/6_eco.odb
 
 # timing after the ECO
 extract $build/6_eco.spef
+read_parasitics $build/6_eco.spef
 report_eco after
 dict for {flop added} $skew_plan {
   puts [format "eco: %s after: setup %.1f ps, outgoing %.1f ps, hold %.1f ps at D and %.1f ps at SI" $flop {*}[flop_slacks $flop]]

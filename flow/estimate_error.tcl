@@ -4,6 +4,7 @@ if {$step ni {all estimated extracted compare}} {
 }
 set folder $::env(BUILD_DIR)/estimate_error
 file mkdir $folder
+source [file dirname [info script]]/routed.tcl
 
 # estimate session
 # A session holds one database, so the global-route estimate on 5_grt.odb runs in a session of
@@ -26,24 +27,8 @@ if {$step in {estimated extracted all}} {
     if {$side eq "estimated"} {
       estimate_parasitics -global_routing
     } else {
-      foreach corner {slow fast} {
-        read_spef -corner $corner $build/6_route.spef
-      }
+      read_parasitics $build/6_route.spef
     }
-  }
-
-  proc cell_of {pin} {
-    if {[$pin is_top_level_port]} {
-      return port
-    }
-    return [[[$pin instance] cell] name]
-  }
-
-  proc clock_name {clock} {
-    if {$clock eq "NULL" || $clock eq ""} {
-      return none
-    }
-    return [get_full_name $clock]
   }
 
   # worst path to every endpoint
@@ -197,11 +182,6 @@ proc read_summary {file} {
 }
 
 # statistics
-proc percentile {sorted fraction} {
-  set index [expr {max(0, int(ceil($fraction * [llength $sorted])) - 1)}]
-  return [lindex $sorted $index]
-}
-
 proc spread {values fractions} {
   set sorted [lsort -real $values]
   set row [list [llength $sorted]]
@@ -209,24 +189,6 @@ proc spread {values fractions} {
     lappend row [percentile $sorted $fraction]
   }
   return $row
-}
-
-proc endpoint_class {endpoint cell start_cell start_clock end_clock} {
-  if {[string match {*sync/stage1$*/D} $endpoint]
-      || ($start_clock ne "none" && $end_clock ne "none" && $start_clock ne $end_clock)} {
-    return crossing
-  }
-  if {$cell eq "port" || $start_cell eq "port"} {
-    return port
-  }
-  if {$cell eq "fakeram_256x64"} {
-    return sram
-  }
-  switch -- [lindex [split $endpoint /] end] {
-    SI {return scan}
-    D {return functional}
-  }
-  return other
 }
 
 # The margin is the least whole percent for which every pin would pass after extraction, had

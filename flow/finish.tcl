@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/routed.tcl
 
 # the kit-update ECO finishes its own routed database with this script
 read_stage [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "6_eco.odb"}]
@@ -32,13 +33,8 @@ write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $build/final.v
 # parasitics
 # One set of extraction rules serves both corners, so one SPEF does.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/final.spef
-file delete mamey_tex.totCap
-
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/final.spef
-}
+extract $build/final.spef
+read_parasitics $build/final.spef
 
 # constraints of the built tree
 # The SDC sets port loads, which are timed wrongly until the SPEF is read again.
@@ -46,18 +42,11 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/final.spef
-}
+read_parasitics $build/final.spef
 
 # timing
-foreach {corner label} {slow SS fast FF} {
-  set setup [expr {1e12 * [sta::worst_slack_scene $corner max]}]
-  set total [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner max]}]
-  set hold [expr {1e12 * [sta::worst_slack_scene $corner min]}]
-  set hold_total [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner min]}]
-  puts [format "finish timing %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
-    $label $setup $total $hold $hold_total]
+foreach row [corner_slacks] {
+  puts [format "finish timing %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" {*}$row]
 }
 puts "finish: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end

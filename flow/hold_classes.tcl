@@ -40,20 +40,17 @@ foreach line [split [string trimright [read $source]] \n] {
 close $source
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/routed.tcl
 read_stage 6_route.odb
 
 # constraints of the built tree
 # The SDC sets port loads, so the SPEF is read again after it.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_route.spef
-}
+read_parasitics $build/6_route.spef
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_route.spef
-}
+read_parasitics $build/6_route.spef
 
 proc is_buffer {cell} {
   return [string match BUF* [get_property $cell ref_name]]
@@ -121,43 +118,6 @@ proc clock_arrival {pin side} {
     error "no rising clock arrival at FF on [get_full_name $pin]"
   }
   return $arrival
-}
-
-proc cell_of {pin} {
-  if {[$pin is_top_level_port]} {
-    return port
-  }
-  return [[[$pin instance] cell] name]
-}
-
-proc clock_name {clock} {
-  if {$clock eq "NULL" || $clock eq ""} {
-    return none
-  }
-  return [get_full_name $clock]
-}
-
-proc endpoint_class {endpoint cell start_cell start_clock end_clock} {
-  if {[string match {*sync/stage1$*/D} $endpoint]
-      || ($start_clock ne "none" && $end_clock ne "none" && $start_clock ne $end_clock)} {
-    return crossing
-  }
-  if {$cell eq "port" || $start_cell eq "port"} {
-    return port
-  }
-  if {$cell eq "fakeram_256x64"} {
-    return sram
-  }
-  switch -- [lindex [split $endpoint /] end] {
-    SI {return scan}
-    D {return functional}
-  }
-  return other
-}
-
-proc percentile {sorted fraction} {
-  set index [expr {max(0, int(ceil($fraction * [llength $sorted])) - 1)}]
-  return [lindex $sorted $index]
 }
 
 # cells added since the clock tree

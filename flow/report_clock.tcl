@@ -1,6 +1,7 @@
 set_thread_count 4
 
 set root [file normalize [file dirname [info script]]/..]
+source $root/flow/routed.tcl
 set database [expr {[info exists ::env(CLOCK_ODB)] ? $::env(CLOCK_ODB) : "$root/build/mamey_tex/5_cts.odb"}]
 set sdc [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "$root/constraints/func.sdc"}]
 set insertion_limit 350.0
@@ -55,20 +56,8 @@ if {[info exists ::env(CLOCK_SPEF)]} {
 # sinks of core_clk
 set block [ord::get_db_block]
 set sinks {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match SDF* $master] || [string match DFF* $master]} {
-    set kind flops
-    set pin CLK
-  } elseif {[string match ICG* $master]} {
-    set kind gates
-    set pin CLK
-  } elseif {$master eq "fakeram_256x64"} {
-    set kind macros
-    set pin clk
-  } else {
-    continue
-  }
+foreach sink [clock_pins $block] {
+  lassign $sink kind inst pin
   lappend sinks [list $kind [get_pins [$inst getName]/$pin]]
 }
 

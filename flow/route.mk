@@ -24,7 +24,7 @@ $(BUILD)/6_route.odb: $(KEYS)/6_route.key
 
 # timing ECO on the routed database
 $(KEYS)/6_eco.key: $(BUILD)/6_route.odb FORCE
-	$(call write_key,$(BUILD)/6_route.odb $(SETUP) $(ROOT)/flow/eco.tcl $(SDC),)
+	$(call write_key,$(BUILD)/6_route.odb $(SETUP) $(ROOT)/flow/eco.tcl $(ROOT)/flow/routed.tcl $(SDC),)
 
 $(BUILD)/6_eco.odb: $(KEYS)/6_eco.key
 	@mkdir -p $(LOGS)
@@ -33,7 +33,7 @@ $(BUILD)/6_eco.odb: $(KEYS)/6_eco.key
 
 # The router's check runs in a second session, since it needs 35 GB on its own.
 $(KEYS)/final.key: $(BUILD)/6_eco.odb FORCE
-	$(call write_key,$(BUILD)/6_eco.odb $(SETUP) $(ROOT)/flow/finish.tcl $(ROOT)/flow/drc.tcl $(SDC),)
+	$(call write_key,$(BUILD)/6_eco.odb $(SETUP) $(ROOT)/flow/finish.tcl $(ROOT)/flow/routed.tcl $(ROOT)/flow/drc.tcl $(SDC),)
 
 $(BUILD)/final.odb: $(KEYS)/final.key
 	@mkdir -p $(LOGS)
