@@ -133,8 +133,8 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: ci model-check function-check early-check
 
-ci: model-check function-check ci-flow early-check check-floorplan check-floorplan-fault scan-shift scan-shift-fault xcheck xcheck-fault kit-update-fault
-	@echo "ci: 12 passed, 0 failed"
+ci: model-check function-check ci-flow early-check check-floorplan check-floorplan-fault scan-shift scan-shift-fault xcheck xcheck-fault kit-update-fault banned-count-fault
+	@echo "ci: 13 passed, 0 failed"
 
 model-check:
 	cd $(ROOT) && python3 model/mamey_tex_model.py --check

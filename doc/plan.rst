@@ -1,7 +1,7 @@
 MAMEY-TEX design plan
 =====================
 
-MAMEY-TEX is the 3D-LUT color-mapping sampler of one GPU texture unit. It is one flat hard block on ASAP7 with eight ``fakeram_256x64`` macros and about 50,000 placed cells, closed at 1.1 GHz on ``core_clk`` (909 ps). Software loads the matrix and the lattice over a register ring on ``ring_clk`` at 100 MHz, asynchronous to the core. What is visible at the ports and registers is specified in "MAMEY-TEX interface". This document specifies the implementation behind it.
+MAMEY-TEX is the 3D-LUT color-mapping sampler of one GPU texture unit. It is one flat hard block on ASAP7 with eight ``fakeram_256x64`` macros and about 43,000 placed cells, closed at 1.1 GHz on ``core_clk`` (909 ps). Software loads the matrix and the lattice over a register ring on ``ring_clk`` at 100 MHz, asynchronous to the core. What is visible at the ports and registers is specified in "MAMEY-TEX interface". This document specifies the implementation behind it.
 
 Design
 ------
@@ -23,7 +23,7 @@ Module                        Clock       Function
 
 Every stage carries a valid bit and a slot bit on the free clock. Data registers load only when their stage is valid, through clock gates placed beside the registers they drive. A wide stage is split into two or three gate groups by field, with one buffer level below each gate.
 
-The size estimate below sets the floorplan. ``WEIGHT_BITS`` is planned at 9 and is set within 6 to 9 after the first synthesis, to come nearest 50,000 placed cells.
+The size estimate below set the first floorplan. ``WEIGHT_BITS`` was planned at 9, to be set within 6 to 9 after the first synthesis so as to come nearest 50,000 placed cells. At 9 bits, the largest setting the specification accepts, the block has 43,001 placed cells (run r8) and 45,817 after routing. Every smaller setting moves it further from 50,000, so ``WEIGHT_BITS`` stays at 9 and the planned size is corrected to the measured one. The design is neither padded nor cut to reach the earlier figure. The measured counts by run are given in the run record "Size and the choice of WEIGHT_BITS".
 
 ================================================  ================
 Unit                                              Cells (estimate)
@@ -37,7 +37,7 @@ bilinear_filter                                   5,500
 sample_output                                     1,500
 ring_node, core_registers, crossing               2,500
 total after synthesis                             34,000
-placed, with clock tree, repair and hold buffers  45,000 to 50,000
+placed, with clock tree, repair and hold buffers  43,000 to 46,000
 ================================================  ================
 
 Pipeline
@@ -157,7 +157,7 @@ one buffer level below the gate, and leaf wire  30 ps
 total, against the cap of 350 ps                320 ps
 ==============================================  ======================
 
-The margin is about 30 ps. The wrapper's gate is the kit's ICG, mapped to its SLVT version before clock tree synthesis. A gate's enable is split by location so that no gate drives more than one buffer level. Each leaf buffer stands at the centre of its flops and no leaf is wider than 60 um, which keeps clock slew at TT under the 60 ps limit (39.6 ps in run r6).
+The margin is about 30 ps. The wrapper instantiates the kit's RVT gate (``ICGx2_ASAP7_75t_R``), and synthesis keeps it as written. The clock-tree stage swaps every gate to its SLVT twin (``ICGx2_ASAP7_75t_SL``, same footprint and pins) before it builds the tree, because the gate sits in series with the tree on every gated flop's clock path and the SLVT gate's shorter delay keeps those flops inside the 350 ps insertion limit, as the SLVT tree buffers do for the rest. The 50 gates count toward the SLVT share. A gate's enable is split by location so that no gate drives more than one buffer level. Each leaf buffer stands at the centre of its flops and no leaf is wider than 60 um, which keeps clock slew at TT under the 60 ps limit (39.6 ps in run r6).
 
 ``ring_clk`` enters on the west edge and has a small tree of its own in the west band. It drives ``ring_node``, the ring side of the crossing, the ring reset synchronizer and chain 8, about 300 flops (estimate).
 
@@ -240,8 +240,8 @@ The IR budget rests on these currents at SS and 0.63 V.
 Load                                                         Power    Current
 ===========================================================  =======  =======
 eight macros at 3 mW each                                    24.0 mW  38.1 mA
-50,000 cells at 0.4 uW each, clock tree included (estimate)  20.0 mW  31.7 mA
-block                                                        44.0 mW  69.8 mA
+46,000 cells at 0.4 uW each, clock tree included (estimate)  18.4 mW  29.2 mA
+block                                                        42.4 mW  67.3 mA
 ===========================================================  =======  =======
 
 The macros draw 38.1 mA over 5,618 um\ :sup:`2`, which is 6.8 uA/um\ :sup:`2`. The standard cells are taken at twice their average density in the arithmetic cones, 7.1 uA/um\ :sup:`2` (estimate). The limit of 3% per rail is 18.9 mV at 0.63 V, counted from the feed points on the M9 pins, and it is shared out between the three levels of the grid. The kit's RC set-up gives the resistance of M1 to M7 and of the vias. For M8 and M9 it gives none, and 0.2 ohm per square is assumed (estimate).
@@ -305,7 +305,7 @@ skew between the macro clock pin and the cube register                     50 ps
 total                                                                      584 ps
 =========================================================================  =================
 
-SLVT is limited to 28% of instances, about 14,000 of 50,000. Clock buffers and gates take a few hundred (estimate). Logic is mapped to LVT, and timing repair moves cells to SLVT only on failing paths. The matrix, the interpolator and the filter multipliers compete for the rest, so the SLVT share is reported on every placed run, and a share above 25% (plan value) is answered by restructuring the stage that uses most of it. Flops stay LVT.
+SLVT is limited to 28% of instances, about 12,800 of 46,000. Clock buffers and gates take a few hundred (estimate). Logic is mapped to LVT, and timing repair moves cells to SLVT only on failing paths. The matrix, the interpolator and the filter multipliers compete for the rest, so the SLVT share is reported on every placed run, and a share above 25% (plan value) is answered by restructuring the stage that uses most of it. Flops stay LVT.
 
 Kit update readiness
 --------------------

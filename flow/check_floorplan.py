@@ -8,8 +8,7 @@ import sys
 
 ASPECT = 1.3
 ASPECT_TOLERANCE = 0.02
-UTILIZATION = 0.54
-UTILIZATION_TOLERANCE = 0.01
+OUTLINE_TOLERANCE = 0.001
 MACRO = "fakeram_256x64"
 ROW_ORIENTATIONS = ["FN", "N", "FN", "N"]
 MIN_CHANNEL = 10.0
@@ -28,7 +27,7 @@ SIDES = [
     ("south", re.compile(r"smp_")),
     ("west", re.compile(r"ring_|core_rst_n$|test_mode$|scan_en$|scan_in|scan_out")),
 ]
-CHECKS = ["aspect", "utilization", "macros", "channels", "keepouts", "pins", "layers", "supply", "scan"]
+CHECKS = ["outline", "aspect", "utilization", "macros", "channels", "keepouts", "pins", "layers", "supply", "scan"]
 
 
 class Unreadable(Exception):
@@ -426,6 +425,21 @@ def core_box(layout, masters, sites):
             max(box[2] for box in boxes), max(box[3] for box in boxes)), boxes
 
 
+def check_outline(report, layout, outline, **_):
+    x1, y1, x2, y2 = (value / layout.units for value in layout.die)
+    width, height = x2 - x1, y2 - y1
+    wanted_width, wanted_height = outline
+    off_width, off_height = width - wanted_width, height - wanted_height
+    # a small allowance keeps an exact die from failing on its rounding in microns
+    held = max(abs(off_width), abs(off_height)) <= OUTLINE_TOLERANCE + 1e-9
+    measured = f"die {width:.3f} x {height:.3f} um"
+    if held:
+        report.item("outline", True, f"{measured} is the outline {wanted_width:.3f} x {wanted_height:.3f} um within {OUTLINE_TOLERANCE} um")
+    else:
+        report.item("outline", False, f"{measured} is not the outline {wanted_width:.3f} x {wanted_height:.3f} um "
+                    f"(off by {off_width:+.4f} x {off_height:+.4f} um, allowed {OUTLINE_TOLERANCE} um)")
+
+
 def check_aspect(report, layout, **_):
     x1, y1, x2, y2 = (value / layout.units for value in layout.die)
     ratio = (x2 - x1) / (y2 - y1)
@@ -433,16 +447,16 @@ def check_aspect(report, layout, **_):
                 f"die {x2 - x1:.3f} x {y2 - y1:.3f} um, {ratio:.4f}:1 (target {ASPECT}:1 within {ASPECT_TOLERANCE:.0%})")
 
 
-def check_utilization(report, layout, masters, sites, netlist, top, **_):
+def check_utilization(report, layout, masters, sites, netlist, top, utilization, tolerance, **_):
     if not netlist:
         raise Unreadable("the utilization check needs the synthesized netlist (--netlist)")
     cell_area, macro_area = netlist_area(netlist, masters, top)
     core, _ = core_box(layout, masters, sites)
     area = (core[2] - core[0]) * (core[3] - core[1])
     share = (cell_area + macro_area) / area
-    report.item("utilization", abs(share - UTILIZATION) <= UTILIZATION_TOLERANCE,
+    report.item("utilization", abs(share - utilization) <= tolerance + 1e-9,
                 f"{share:.2%} = ({cell_area:.1f} cells + {macro_area:.1f} macros) / {area:.1f} um2 core "
-                f"(target {UTILIZATION:.0%} within {UTILIZATION_TOLERANCE * 100:.0f} point)")
+                f"(target {utilization * 100:g}% within {tolerance * 100:g} {'point' if tolerance == 0.01 else 'points'})")
 
 
 def check_macros(report, layout, masters, **_):
@@ -756,13 +770,28 @@ def main():
     parser.add_argument("--settings", nargs="*", default=[], help="flow settings files (config.mk, Tcl)")
     parser.add_argument("--lef", nargs="*", help="LEF files, technology first (default: the ASAP7 platform's)")
     parser.add_argument("--top", default="mamey_tex")
+    parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help=f"die width and height in um, which the die must match within {OUTLINE_TOLERANCE} um")
+    parser.add_argument("--utilization", type=float, default=0.54, help="starting utilization of the core (default 0.54)")
+    parser.add_argument("--utilization-tolerance", type=float, default=0.01,
+                        help="allowed distance from the starting utilization (default 0.01)")
     parser.add_argument("--only", help=f"comma-separated subset of {','.join(CHECKS)}")
     arguments = parser.parse_args()
 
-    chosen = arguments.only.split(",") if arguments.only else CHECKS
+    if arguments.outline and min(arguments.outline) <= 0:
+        parser.error("--outline needs a positive width and height")
+    if not 0 < arguments.utilization <= 1:
+        parser.error("--utilization must lie in (0, 1]")
+    if not 0 <= arguments.utilization_tolerance < 1:
+        parser.error("--utilization-tolerance must lie in [0, 1)")
+
+    # the outline item runs only when an outline is given
+    chosen = arguments.only.split(",") if arguments.only else [name for name in CHECKS if name != "outline" or arguments.outline]
     unknown = set(chosen) - set(CHECKS)
     if unknown:
         parser.error(f"unknown checks: {', '.join(sorted(unknown))}")
+    if "outline" in chosen and not arguments.outline:
+        parser.error("the outline check needs --outline WIDTH HEIGHT")
 
     report = Report()
     try:
@@ -776,7 +805,8 @@ def main():
         print(f"FAIL  read         {error}")
         return 2
     context = {"layout": layout, "masters": masters, "sites": sites, "netlist": arguments.netlist,
-               "top": arguments.top, "settings": arguments.settings}
+               "top": arguments.top, "settings": arguments.settings, "outline": arguments.outline,
+               "utilization": arguments.utilization, "tolerance": arguments.utilization_tolerance}
     for name in CHECKS:
         if name not in chosen:
             continue
