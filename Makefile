@@ -133,8 +133,8 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: ci model-check function-check early-check
 
-ci: model-check function-check ci-flow early-check check-floorplan check-floorplan-fault scan-shift scan-shift-fault xcheck xcheck-fault kit-update-fault banned-count-fault
-	@echo "ci: 13 passed, 0 failed"
+ci: model-check function-check ci-flow early-check check-floorplan check-floorplan-fault scan-shift scan-shift-fault xcheck xcheck-fault xcheck-netlist xcheck-netlist-fault kit-update-fault banned-count-fault
+	@echo "ci: 15 passed, 0 failed"
 
 model-check:
 	cd $(ROOT) && python3 model/mamey_tex_model.py --check
@@ -168,6 +168,7 @@ signoff-frozen: $(BUILD)/final.gds $(VIEWS)/mamey_tex.lef
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/mamey_tex -j 8 || failed="$$failed signoff"; \
 	$(MAKE) -C $(ROOT) scan-shift CHECKS_DIR=$(FINAL_CHECKS) SCAN_ODB=$(BUILD)/final.odb || failed="$$failed scan-shift"; \
 	$(MAKE) -C $(ROOT) xcheck CHECKS_DIR=$(FINAL_CHECKS) || failed="$$failed xcheck"; \
+	$(MAKE) -C $(ROOT) xcheck-netlist CHECKS_DIR=$(FINAL_CHECKS) XCHECK_NETLIST=$(BUILD)/final.v || failed="$$failed xcheck-netlist"; \
 	$(MAKE) -C $(ROOT) clock-report CHECKS_DIR=$(FINAL_CHECKS) CLOCK_ODB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.spef || failed="$$failed clock-report"; \
 	$(MAKE) -C $(ROOT) vt-report CHECKS_DIR=$(FINAL_CHECKS) VT_ODB=$(BUILD)/final.odb || failed="$$failed vt-report"; \
 	$(MAKE) -C $(ROOT) check-floorplan PLACED_ODB=$(BUILD)/final.odb PLACED_DEF=$(BUILD)/final.def || failed="$$failed check-floorplan"; \
@@ -179,6 +180,8 @@ signoff-eco: $(ECO_BUILD)/final.gds handoff
 	cd $(ROOT) && signoff run signoff/mamey_tex_eco.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/mamey_tex_eco -j 8 || failed="$$failed signoff"; \
 	$(MAKE) -C $(ROOT) changed-share || failed="$$failed changed-share"; \
 	$(MAKE) -C $(ROOT) scan-shift CHECKS_DIR=$(ECO_CHECKS) SCAN_ODB=$(ECO_BUILD)/final.odb || failed="$$failed scan-shift"; \
+	$(MAKE) -C $(ROOT) xcheck CHECKS_DIR=$(ECO_CHECKS) || failed="$$failed xcheck"; \
+	$(MAKE) -C $(ROOT) xcheck-netlist CHECKS_DIR=$(ECO_CHECKS) XCHECK_NETLIST=$(ECO_BUILD)/final.v || failed="$$failed xcheck-netlist"; \
 	$(MAKE) -C $(ROOT) clock-report CHECKS_DIR=$(ECO_CHECKS) CLOCK_ODB=$(ECO_BUILD)/final.odb CLOCK_SPEF=$(ECO_BUILD)/final.spef || failed="$$failed clock-report"; \
 	$(MAKE) -C $(ROOT) vt-report CHECKS_DIR=$(ECO_CHECKS) VT_ODB=$(ECO_BUILD)/final.odb || failed="$$failed vt-report"; \
 	$(MAKE) -C $(ROOT) check-floorplan PLACED_ODB=$(ECO_BUILD)/final.odb PLACED_DEF=$(ECO_BUILD)/final.def || failed="$$failed check-floorplan"; \

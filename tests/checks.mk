@@ -3,8 +3,9 @@ CHECKS_PYTHON ?= python3
 SCAN_ODB ?= build/mamey_tex/4_place.odb
 CLOCK_ODB ?= build/mamey_tex/5_cts.odb
 VT_ODB ?= build/mamey_tex/5_cts.odb
+XCHECK_NETLIST ?= $(CHECKS_DIR)/scan_shift/netlist.v
 
-.PHONY: scan-shift scan-shift-fault xcheck xcheck-fault clock-report vt-report
+.PHONY: scan-shift scan-shift-fault xcheck xcheck-fault xcheck-netlist xcheck-netlist-fault clock-report vt-report
 
 # scan shift through every chain of the stitched netlist
 $(CHECKS_DIR)/scan_shift/netlist.v: $(SCAN_ODB) tests/scan_shift/write_netlist.tcl
@@ -42,6 +43,25 @@ xcheck-fault:
 	fi
 	@tail -3 $(CHECKS_DIR)/xcheck_fault/check.log
 	@echo "xcheck-fault: the RTL without the reset fails"
+
+# four-state simulation of a gate-level netlist
+xcheck-netlist: $(XCHECK_NETLIST)
+	$(CHECKS_PYTHON) tests/xcheck/xcheck.py --netlist $(XCHECK_NETLIST) --work $(CHECKS_DIR)/xcheck_netlist
+
+# The copy with the valid reset of the sample queue tied off must fail on unknown outputs,
+# not on anything else.
+xcheck-netlist-fault: $(XCHECK_NETLIST)
+	$(CHECKS_PYTHON) tests/xcheck/break_reset.py --netlist $(XCHECK_NETLIST) --out $(CHECKS_DIR)/xcheck_netlist_fault/netlist.v
+	@if $(CHECKS_PYTHON) tests/xcheck/xcheck.py --netlist $(CHECKS_DIR)/xcheck_netlist_fault/netlist.v \
+	    --work $(CHECKS_DIR)/xcheck_netlist_fault > $(CHECKS_DIR)/xcheck_netlist_fault/check.log 2>&1; then \
+	  cat $(CHECKS_DIR)/xcheck_netlist_fault/check.log; echo "xcheck-netlist-fault: the netlist with the broken reset passed"; exit 1; \
+	fi
+	@if ! grep -q "unknown control outputs" $(CHECKS_DIR)/xcheck_netlist_fault/check.log; then \
+	  cat $(CHECKS_DIR)/xcheck_netlist_fault/check.log; echo "xcheck-netlist-fault: the check failed without unknown outputs"; exit 1; \
+	fi
+	@grep -m3 "^xcheck: at" $(CHECKS_DIR)/xcheck_netlist_fault/check.log
+	@tail -3 $(CHECKS_DIR)/xcheck_netlist_fault/check.log
+	@echo "xcheck-netlist-fault: the netlist with the broken reset fails"
 
 # clock tree and threshold flavours
 clock-report:

@@ -52,13 +52,17 @@ module xcheck_tb;
   int texels = 0;
   int samples = 0;
   int answers = 0;
+  bit judge_scan_out = 1;
+
+  // a stitched netlist drives scan_out from the last flop of each chain
+  initial if ($test$plusargs("chain_tails")) judge_scan_out = 0;
 
   always @(posedge core_clk) begin
     #0.1;
     if (checking) begin
       core_checks++;
       // Icarus gets $isunknown of a concatenation wrong, so the parity is tested instead
-      if ((^{tex_ready, smp_valid, scan_out}) === 1'bx) begin
+      if ((^{tex_ready, smp_valid, judge_scan_out ? scan_out : 9'd0}) === 1'bx) begin
         if (unknowns < 10)
           $display("xcheck: at %0.3f ns tex_ready %b, smp_valid %b, scan_out %b", $realtime, tex_ready, smp_valid, scan_out);
         unknowns++;
