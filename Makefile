@@ -38,7 +38,7 @@ CHECK_LOCK = flock -x $(MEMORY_LOCK)
 # a stage runs again only when the content of one of its inputs has changed. each key is
 # rewritten only when its hash differs, so file dates alone never start a stage.
 define write_key
-	@mkdir -p $(KEYS)
+	@mkdir -p $(@D)
 	@{ cd $(ROOT) && sha256sum $(patsubst $(ROOT)/%,%,$(1)); echo '$(2)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef

@@ -130,6 +130,8 @@ Hand-off views
 
 The views below are built by ``make handoff`` from the ECO'd database into ``build/mamey_tex_eco/handoff/`` and are delivered with "MAMEY-TEX kit-update ECO", the note of the ECO's changes and of the timing before and after it. Each Liberty model is written in an OpenROAD session of its own with one corner loaded, from a copy of the functional SDC without ``set_driving_cell``, since with both corners loaded the fast model took the slow clock-to-output delay and with the driving cell every arc carried its delay. The SPEF is checked against a fresh extraction of the database with the updated rules before the models are written.
 
+The Liberty models assume an ideal driver on every input, the clock port included: no driving cell, a zero transition at the pin and the clock edge at the ``core_clk`` pin at time 0. Each register's clock arrival in the models is the block's own insertion delay from that pin, with the tree as routed. The constraints, and the flat timing of sign-off, drive every input through ``BUFx4_ASAP7_75t_R``, which adds that cell's delay and output slew at the clock pin and at every data input. The two readings therefore differ slightly. On run r8 the worst hold at FF of the frozen block was 4.3 ps in flat timing and 2.7 ps in its FF model. The difference comes from the drivers that the model leaves out. A parent that times the block with these models must put its own clock driver and the arrival of its clock leaf at the ``core_clk`` pin.
+
 Every path that starts or ends at an SRAM rests on the typical-only ``fakeram_256x64`` view, derated by 10% late and early at every corner, so the models' arcs through the gather stage, the SRAM power (their Liberty power plus the budget of 3 mW each) and the IR drop around the macros are estimates. The GDS holds the SRAMs as empty cells.
 
 .. list-table::

@@ -21,14 +21,8 @@ COMPACT_ENV := BUILD_DIR=$(COMPACT) DONT_USE_FILE=$(KIT)/dont_use.txt RC_SETUP=$
   ECO_SETUP_MARGIN=0
 COMPACT_INPUTS := $(SETUP) $(ROOT)/flow/routed.tcl $(SDC) $(KIT)/dont_use.txt $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules
 
-define compact_key
-	@mkdir -p $(COMPACT_KEYS)
-	@{ cd $(ROOT) && sha256sum $(patsubst $(ROOT)/%,%,$(1)); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-endef
-
 .PHONY: compact-synth compact-floorplan compact-pdn compact-scan compact-place compact-cts \
-  compact-route compact-eco compact-finish compact-gds compact-views
+  compact-route compact-eco compact-finish compact-gds
 
 compact-synth: $(COMPACT)/synth.v
 compact-floorplan: $(COMPACT)/1_floorplan.odb
@@ -40,7 +34,6 @@ compact-route: $(COMPACT)/6_route.odb
 compact-eco: $(COMPACT)/6_eco.odb
 compact-finish: $(COMPACT)/final.odb
 compact-gds: $(COMPACT)/final.gds
-compact-views: $(COMPACT)/views/mamey_tex.lef
 
 # synthesis
 # Its own work folder and arguments. The dont-use list is the kit's list, banned cells
@@ -56,7 +49,7 @@ COMPACT_ORFS_ARGS := -f $(FLOW_HOME)/Makefile \
 COMPACT_DONT_USE = $$(grep -v '^\#' $(KIT)/dont_use.txt | tr '\n' ' ') SDF*
 
 $(COMPACT_KEYS)/synth.key: $(KIT)/dont_use.txt FORCE
-	$(call compact_key,$(RTL) $(ROOT)/flow/config.mk $(KIT)/dont_use.txt,$(filter-out SDC_FILE=%,$(COMPACT_ORFS_ARGS)) SDF*)
+	$(call write_key,$(RTL) $(ROOT)/flow/config.mk $(KIT)/dont_use.txt,$(filter-out SDC_FILE=%,$(COMPACT_ORFS_ARGS)) SDF*)
 
 $(COMPACT)/synth.v: $(COMPACT_KEYS)/synth.key
 	@mkdir -p $(COMPACT_LOGS)
@@ -69,7 +62,7 @@ $(COMPACT)/synth.v: $(COMPACT_KEYS)/synth.key
 # openroad stages
 define compact_stage
 $(COMPACT_KEYS)/$(1).key: $(2) $(KIT)/dont_use.txt FORCE
-	$$(call compact_key,$(2) $(COMPACT_INPUTS) $(ROOT)/flow/$(3).tcl $(4),$(COMPACT_ENV))
+	$$(call write_key,$(2) $(COMPACT_INPUTS) $(ROOT)/flow/$(3).tcl $(4),$(COMPACT_ENV))
 
 $(COMPACT)/$(1).odb: $(COMPACT_KEYS)/$(1).key
 	@mkdir -p $(COMPACT_LOGS)
@@ -88,7 +81,7 @@ $(eval $(call compact_stage,6_eco,$(COMPACT)/6_route.odb,eco,,$(ROUTE_LOCK)))
 # finishing and the router check
 # The router check needs about 35 GB, so it takes the memory lock alone.
 $(COMPACT_KEYS)/final.key: $(COMPACT)/6_eco.odb $(KIT)/dont_use.txt FORCE
-	$(call compact_key,$(COMPACT)/6_eco.odb $(COMPACT_INPUTS) $(ROOT)/flow/finish.tcl $(ROOT)/flow/drc.tcl,$(COMPACT_ENV))
+	$(call write_key,$(COMPACT)/6_eco.odb $(COMPACT_INPUTS) $(ROOT)/flow/finish.tcl $(ROOT)/flow/drc.tcl,$(COMPACT_ENV))
 
 $(COMPACT)/final.odb: $(COMPACT_KEYS)/final.key
 	@mkdir -p $(COMPACT_LOGS)
@@ -100,7 +93,7 @@ $(COMPACT)/final.odb: $(COMPACT_KEYS)/final.key
 $(COMPACT)/final.def $(COMPACT)/final.v $(COMPACT)/final.spef: $(COMPACT)/final.odb ;
 
 $(COMPACT_KEYS)/gds.key: $(COMPACT)/final.def FORCE
-	$(call compact_key,$(COMPACT)/final.def $(ROOT)/flow/gds.py,)
+	$(call write_key,$(COMPACT)/final.def $(ROOT)/flow/gds.py,)
 
 $(COMPACT)/final.gds: $(COMPACT_KEYS)/gds.key
 	cd $(ROOT) && $(PYTHON) flow/gds.py --def $(COMPACT)/final.def --out $@ > $(COMPACT_LOGS)/gds.log 2>&1 || { tail -30 $(COMPACT_LOGS)/gds.log; exit 1; }
