@@ -80,10 +80,12 @@ The test command is `make ci`. It runs, from a clean checkout:
 - `signoff run signoff/mamey_tex.toml --only lock,design,bench,coverage,mutants`;
 - `make ci-flow`: ORFS synthesis and the project's stages through detailed placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply;
 - `signoff run signoff/mamey_tex.toml --early build/mamey_tex/4_place.odb`;
-- `make check-floorplan` and its fault test, `make scan-shift` and `make xcheck` with their fault tests;
-- `make kit-update-fault`: the kit-update script must refuse five bad rules and RC files, each at its line.
+- `make check-floorplan` and its fault tests (a flipped macro, a misplaced pin and the derivative's outline on the reference case), `make scan-shift` and `make xcheck` with their fault tests;
+- `make xcheck-netlist` and its fault test: the four-state reset check on the placed, stitched netlist, and on a copy whose sample-queue valid reset is tied off, which must fail;
+- `make kit-update-fault`: the kit-update script must refuse five bad rules and RC files, each at its line;
+- `make banned-count-fault`: the banned-instance count must find the one banned inverter of a hand-written netlist and of a database written from it, and refuse a netlist it cannot read.
 
-`make signoff` builds both levels and signs them off. For the frozen block (`make signoff-frozen`) it builds every stage to GDS and the views, runs `signoff run signoff/mamey_tex.toml` in both modes at every corner, and then the project's own checks on the final database: scan shift, four-state reset check, clock insertion and skew, SLVT share and utilization, and the floorplan check. For the ECO (`make signoff-eco`) it applies the kit update, runs the ECO stages and the hand-off set, `signoff run signoff/mamey_tex_eco.toml`, the changed share and the same own checks on the ECO's database with the updated extraction. The frozen level takes about three hours on 8 threads and the ECO about two more, most of both in detailed routing. Other targets: `make synth floorplan pdn scan place cts route eco finish gds views`, `make clock-report`, `make vt-report`, `make pictures RUN=name` (the layout pictures in `runs/`), and `make kit-update`, `eco-before` to `eco-finish`, `eco-gds`, `changed-share`, `changed-share-fault` and `handoff`. The `eco` stage of the frozen flow extracts the routed database and mends slew, capacitance, setup and hold misses and router markers there; it also gives each flop whose data pin has under `ECO_SETUP_MARGIN` (30 ps) of setup at SS a later clock by a delay buffer in front of its clock pin, where the flop has that slack to spare, and it leaves a database that needs none of this as it is. Every stage writes its database under `build/` and reruns only when the content of an input changes. Stage scripts run through `flow/openroad.sh`, which reads each script whole before it runs, so a script saved during a long stage cannot reach it. `build/` may be a link to a cache folder.
+`make signoff` builds both levels and signs them off. For the frozen block (`make signoff-frozen`) it builds every stage to GDS and the views, runs `signoff run signoff/mamey_tex.toml` in both modes at every corner, and then the project's own checks on the final database: scan shift, four-state reset check on the RTL and on the final netlist, clock insertion and skew, SLVT share and utilization, and the floorplan check. For the ECO (`make signoff-eco`) it applies the kit update, runs the ECO stages and the hand-off set, `signoff run signoff/mamey_tex_eco.toml`, the changed share and the same own checks on the ECO's database with the updated extraction. The frozen level takes about three hours on 8 threads and the ECO about two more, most of both in detailed routing. Other targets: `make synth floorplan pdn scan place cts route eco finish gds views`, `make clock-report`, `make vt-report`, `make pictures RUN=name` (the layout pictures in `runs/`), and `make kit-update`, `eco-before` to `eco-finish`, `eco-gds`, `changed-share`, `changed-share-fault` and `handoff`. The `eco` stage of the frozen flow extracts the routed database and mends slew, capacitance, setup and hold misses and router markers there; it also gives each flop whose data pin has under `ECO_SETUP_MARGIN` (30 ps) of setup at SS a later clock by a delay buffer in front of its clock pin, where the flop has that slack to spare, and it leaves a database that needs none of this as it is. `make signoff-compact` builds the derivative mamey_tex_compact into `build/mamey_tex_compact/` (stages `compact-synth` to `compact-finish`, `compact-gds`, `compact-handoff`), runs `signoff run signoff/mamey_tex_compact.toml` and the own checks on its final database: banned count on the synthesized netlist and the final database, scan shift, four-state reset check on the RTL and the final netlist, clock report, threshold-flavour report and the floorplan check at the derivative's outline. `make signoff` does not build it. Every stage writes its database under `build/` and reruns only when the content of an input changes. Two levels built side by side on one machine share a memory lock (`/tmp/mamey_tex_memory.lock`), so that the router check, which needs about 35 GB, never runs beside a detailed route. Stage scripts run through `flow/openroad.sh`, which reads each script whole before it runs, so a script saved during a long stage cannot reach it. `build/` may be a link to a cache folder.
 
 Tools the project needs, as installed on the build machine: the `signoff` sign-off command, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog, KLayout and Python 3, and for `make pictures` also `xvfb-run` and ImageMagick (Debian packages xvfb and imagemagick). Only `signoff` judges sign-off. The project's own scripts cover what it does not measure: the scan shift simulation, the four-state reset check, clock insertion and skew, the SLVT share, the floorplan targets and, for the ECO, the banned count and the changed share.
 
@@ -98,7 +100,7 @@ Tools the project needs, as installed on the build machine: the `signoff` sign-o
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | ORFS synthesis settings, the project's Tcl stages and measuring scripts |
 | `eco/` | kit-update script, ECO stages, changed-share check and hand-off targets |
-| `signoff/` | sign-off configurations of the frozen block and the ECO, locked limits |
+| `signoff/` | sign-off configurations of the frozen block, the ECO and the compact derivative, locked limits |
 | `doc/` | design plan, interface specification, design review, integration notes and the ECO note |
 | `runs/` | run table, run records and layout pictures |
 
@@ -112,9 +114,7 @@ Tools the project needs, as installed on the build machine: the `signoff` sign-o
 - Mutant 29 of the sign-off draw, an AND of two bits of the filter weight, survives. The two bits are never set together, since a weight is at most 65536, so no input can catch it.
 - With a core clock many times slower than specified (60 ns) and a short ring reset, the next ring request could take the withdrawn command's acknowledge as its own answer. At the specified clocks the acknowledge is gone long before the ring reset window ends, so this cannot occur in use; the `test=withdrawn` run holds the reset long enough at 40 ns.
 - The colour matrix and the quad filter each write out the same carry-save tree. A shared module was tried, but with hierarchical synthesis it kept a boundary that cost 16% more standard-cell area, so the two copies stay.
-- The RTL instantiates the RVT clock gate cell; the clock tree stage swaps the gates to SLVT.
 - A detailed route on a routed database routes the whole die again in its first two passes, so any ECO that touches a net costs them: 51 min on 8 threads for the two nets of r8's setup-margin step, and 77 min for the kit-update ECO.
-- Repeated code, found by `duplicates` and left as it is so that the stage scripts of release 1.0 stay unchanged: the DRT-1231 restart loop of `eco/route.tcl` and `flow/eco.tcl`, the extraction set-up of `eco/repair.tcl` and `flow/eco.tcl`, and a reporting block of `flow/estimate_error.tcl` and `flow/hold_classes.tcl`.
+- Repeated code that `duplicates` still lists: the derivative's synthesis rule in `flow/compact.mk` has the shape of release 1.0's in the Makefile (left apart so that release 1.0's synthesis rule is untouched), the kit cell-model list is written in both `tests/scan_shift/scan_shift.py` and `tests/xcheck/xcheck.py`, and the three netlists of the banned-count fault cases differ by one line each, by design.
 - In shift mode at SS, sign-off's worst setup path (the crossing from `ack_busy` to `held_word`, bounded by its maximum delay) reads +430.2 ps, and the ECO's before stage +753.2 ps; the difference has not been traced.
-- `make signoff-eco` does not run the four-state reset check (`make xcheck`) on the ECO'd block; it runs on the frozen level only.
 - The fakeram_256x64 macro has no GDS in the kit, so each SRAM is an empty cell in the GDS and layout checks of the stream cannot see the SRAM boundary.
