@@ -116,5 +116,5 @@ Tools the project needs, as installed on the build machine: the `signoff` sign-o
 - The colour matrix and the quad filter each write out the same carry-save tree. A shared module was tried, but with hierarchical synthesis it kept a boundary that cost 16% more standard-cell area, so the two copies stay.
 - A detailed route on a routed database routes the whole die again in its first two passes, so any ECO that touches a net costs them: 51 min on 8 threads for the two nets of r8's setup-margin step, and 77 min for the kit-update ECO.
 - Repeated code that `duplicates` still lists: the derivative's synthesis rule in `flow/compact.mk` has the shape of release 1.0's in the Makefile (left apart so that release 1.0's synthesis rule is untouched), the kit cell-model list is written in both `tests/scan_shift/scan_shift.py` and `tests/xcheck/xcheck.py`, and the three netlists of the banned-count fault cases differ by one line each, by design.
-- In shift mode at SS, sign-off's worst setup path (the crossing from `ack_busy` to `held_word`, bounded by its maximum delay) reads +430.2 ps, and the ECO's before stage +753.2 ps; the difference has not been traced.
+- In shift mode sign-off reads the worst setup as the functional bound of the ring answer's crossing (`ack_busy` to `held_word`, `set_max_delay 909`, +430.2 ps on r8), while OpenROAD reports no such path in shift mode and reads the next crossing (+756.6 ps on r9). The path is named in "r9: release 1.0 built again, and its shift-mode path"; why OpenROAD's case analysis cuts it was not traced further. The bound stays, since the same wires must meet it in functional mode.
 - The fakeram_256x64 macro has no GDS in the kit, so each SRAM is an empty cell in the GDS and layout checks of the stream cannot see the SRAM boundary.
