@@ -152,3 +152,39 @@ Every path that starts or ends at an SRAM rests on the typical-only ``fakeram_25
      - extracted parasitics of the routed block
    * - SDC
      - constraints by mode, func and shift
+
+Compact derivative
+------------------
+
+mamey_tex_compact is the same RTL, ports, clocks, modes and timing budgets in a smaller outline, built on the updated kit from synthesis on. Everything above holds for it except the figures in this section, which are from run c2. Run c2 did not sign off: static IR drop on VSS reads 3.95% against the block's 3%, so the derivative's hand-off set is for trial integration only. Its hand-off set is built by ``make compact-handoff`` into ``build/mamey_tex_compact/handoff/`` with the same views, written the same way, and its models assume the same ideal drivers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - mamey_tex_compact, run c2
+   * - die
+     - 158.652 x 122.040 um (19,361.9 um\ :sup:`2`, 1.300 to 1), core 154.332 x 117.720 um inside a 2.16 um margin
+   * - macro block
+     - two rows of four ``fakeram_256x64`` with two 15.12 um channels, lower left corner at (36.288, 25.920) um
+   * - texel bus and ``core_clk``, north edge on M5
+     - 131 pins at a 0.672 um pitch from x = 35.676 to 123.036 um, ``core_clk`` in the middle
+   * - sample bus, south edge on M5
+     - 66 pins at a 0.672 um pitch from x = 57.516 to 101.196 um
+   * - ring, resets, test and scan ports, west edge on M4
+     - 157 pins at a 0.576 um pitch from y = 105.948 um (``scan_in[0]``) down to 16.092 um (``ring_out_data[63]``)
+   * - supply
+     - VDD and VSS stripes on M9, 1.6 um wide at an 8.64 um pitch, the same as release 1.0
+   * - feed points used for IR
+     - three on each M9 stripe, 40 um apart (y = 21.02, 61.02 and 101.02 um)
+   * - clock arrival at SS, extracted, flops and SRAM clock pins
+     - 262.7 to 324.2 ps, skew 61.6 ps; clock gate pins from 165.5 ps
+   * - worst setup and hold in the models
+     - +35.6 ps at SS, +6.2 ps at FF
+   * - power at SS, workload stream
+     - 68.3 mW, 48.9 mW of it in the SRAMs (estimate, as above)
+   * - static IR drop from the feed points
+     - 2.02% on VDD, 3.95% on VSS (over the 3% limit), highest under the south row of banks
+
+The parent must feed every M9 stripe of the derivative at least at the three points listed, which are 40 um apart as for release 1.0. With the present grid the block misses its VSS budget even when fed at those points (run c2).
