@@ -97,9 +97,10 @@ set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n]
 # asynchronous reset input has no hold relation to core_clk
 set_false_path -hold -from [get_ports core_rst_n]
-# asynchronous reset, bounded to one core period into the first stage of its synchronizer
+# asynchronous reset, bounded to one core period into the first stages of its two synchronizers,
+# the ring domain's and the core side's copy that arms the crossing
 set_max_delay 909 -ignore_clock_latency -from [get_ports ring_rst_n]
-# asynchronous reset input has no hold relation to ring_clk
+# asynchronous reset input has no hold relation to ring_clk or core_clk
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # scan chains 0 to 7

@@ -97,9 +97,10 @@ set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n]
 # asynchronous reset input has no hold relation to core_clk
 set_false_path -hold -from [get_ports core_rst_n]
-# asynchronous reset, which test mode passes to every ring flop, bounded to one shift period
+# asynchronous reset, which test mode passes to every ring flop, bounded to one shift period;
+# the core side's copy that arms the crossing keeps its synchronizer in test mode
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
-# asynchronous reset input has no hold relation to ring_clk
+# asynchronous reset input has no hold relation to ring_clk or core_clk
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # scan chains 0 to 7

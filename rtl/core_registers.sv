@@ -2,6 +2,7 @@ module core_registers (
   input  logic             clk,
   input  logic             rst,
   input  logic             scan_en,
+  input  logic             ring_rst_n,
 
   input  logic             request,
   input  logic             request_read,
@@ -58,6 +59,15 @@ module core_registers (
     .clk      (clk),
     .async_in (request),
     .sync_out (request_sync)
+  );
+
+  // ring reset crossing: the core side's copy of the ring reset input
+  logic ring_released;
+
+  sync_2ff u_ring_reset_sync (
+    .clk      (clk),
+    .async_in (ring_rst_n),
+    .sync_out (ring_released)
   );
 
   // command sequence
@@ -166,12 +176,14 @@ module core_registers (
     end
   end
 
-  // only a request level that rises after reset is executed
+  // only a request level that rises after both resets is executed: until the ring node has
+  // sampled its own reset it runs from its power-up state, so a request is taken only once it
+  // has been seen low after the ring reset has ended
   always_ff @(posedge clk) begin
     if (rst) begin
       armed <= 1'b0;
     end else begin
-      armed <= armed | ~request_sync;
+      armed <= (armed | ~request_sync) & ring_released;
     end
   end
 
@@ -237,7 +249,8 @@ module core_registers (
     ring_addr        <= address_next;
   end
 
-  assign ring_access = (state == FLIGHT) & command_data_reg & index_in_range;
+  // no bank is written at an edge at which the core side is reset, since that edge also drops the answer
+  assign ring_access = (state == FLIGHT) & command_data_reg & index_in_range & ~rst;
   assign ring_write  = command_write;
   assign ring_wdata  = command_data;
 

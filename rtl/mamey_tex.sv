@@ -106,6 +106,7 @@ module mamey_tex #(
     .clk              (core_clk),
     .rst              (core_reset),
     .scan_en          (scan_en),
+    .ring_rst_n       (ring_rst_n),
     .request          (request),
     .request_read     (request_read),
     .request_reg      (request_reg),

@@ -79,9 +79,9 @@ reason = "core reset sampled on both edges by a two-flop synchronizer"
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring_reset.u_sync.stage1"]
+to = ["u_ring_reset.u_sync.stage1", "u_core_registers.u_ring_reset_sync.stage1"]
 modes = ["func"]
-reason = "ring reset sampled on both edges by a two-flop synchronizer"
+reason = "ring reset sampled on both edges by a two-flop synchronizer in the ring domain, and by one in the core domain that arms the crossing"
 
 # power over the running stream of the workload
 [power]
