@@ -18,17 +18,17 @@ The ring master must keep the rules below. The node relies on them, and a master
      - A node puts its answer into an empty slot. A request can also carry a waiting answer away, but a ring without empty slots can still delay answers without bound.
    * - Send a ``lattice_index`` or ``lattice_data`` access only after the previous request to this node has its final answer (op 2).
      - Every data access increments the lattice index. An access that overtakes another one changes the order in which vertices are visited and permutes the lattice.
-   * - Retry a request answered busy (op 3) before sending any later request to this node.
+   * - Retry a request answered busy (op 3) before sending any later request to this node, except that after a core reset ``lattice_index`` is rewritten first.
      - The same reason. The outcome of each case is listed in "MAMEY-TEX interface", section Requests that meet on one resource.
-   * - Rewrite ``lattice_index`` after every core reset before the next data access.
-     - A core reset clears the index, and a request that was pending across the reset is answered busy without being applied.
+   * - Rewrite ``lattice_index`` after every core reset and every ring reset before the next data access.
+     - A core reset clears the index, and a request that was pending across the reset is answered busy without being applied. A ring reset can discard the answer of a data access that has already moved the index.
    * - Send nothing to any node from the fall of ``ring_rst_n`` until the third ``ring_clk`` edge after it rises has passed.
      - Words in that window are dropped without an answer, as stated in "MAMEY-TEX interface", section Resets. The whole ring is reset together.
 
 Resets
 ------
 
-``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each can be asserted alone. Both are sampled by synchronizers, so they act only on edges of their own clock. Each clock must run while its reset is low, and each reset must stay low for at least three rising edges of its own clock so that it is sampled cleanly. No flop has an asynchronous clear, so the outputs are undefined from power-up until the reset has been sampled.
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each can be asserted alone. Both are sampled by synchronizers, so they act only on edges of their own clock. Each clock must run while its reset is low and may stop while it is high; the crossing then waits, and a held command completes once both clocks run. Both resets must be low from power-up, and they may be released in either order. Each reset must stay low for at least three rising edges of its own clock so that it is sampled cleanly. No flop has an asynchronous clear, so the outputs are undefined from power-up until the reset has been sampled.
 
 .. list-table::
    :header-rows: 1

@@ -240,7 +240,7 @@ A weight is 17 bits with 1.0 = 65536, so the four weights of a quad with equal `
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With ``smp_ready`` held high and no ring access, ``tex_ready`` stays high and one texel is accepted every cycle, so an ordered stream gives one sample every four cycles. A quad's sample is offered at most 18 cycles after its first texel is accepted, counted from that acceptance edge to the first edge at which ``smp_valid`` is high with the sample, when nothing stalls. ``tex_ready`` falls only for a ring slot or when the sample queue could not take every sample in flight, so no sample is ever lost under backpressure.
+With ``smp_ready`` held high and no ring access, ``tex_ready`` stays high and one texel is accepted every cycle, so an ordered stream gives one sample every four cycles. A quad's sample is offered at most 18 cycles after its first texel is accepted, counted from that acceptance edge to the first edge at which ``smp_valid`` is high with the sample, when nothing stalls. ``tex_ready`` is high in the next cycle only if no ring slot is being made and the 17 places of the queue and output register cover the samples held, the closing texels in the pipeline, the texel accepted in this cycle whatever its position, and one more, so no sample is ever lost under backpressure.
 
 Register ring
 -------------
@@ -288,7 +288,7 @@ A request is a word with op 0 or 1 and ``node = ring_node_id``. Every other word
    * - a request, nothing held, a response waiting
      - the response; the request becomes the held command
 
-A held command is passed to the core side. It completes once every effect of the command has taken place, so a later read sees a write. Its answer then waits for the next empty slot, or leaves in the slot of the next request as above. A response has op 2, ``node = ring_node_id``, the command's ``reg``, and as ``data`` the 48 data bits of a write as they were sent, or the register value of a read. When the core side refuses a command after a core reset (see Resets), the answer is the command word with op 3.
+A held command is passed to the core side. It completes once every effect of the command has taken place, so a later read sees a write. At the rated clocks its answer is ready within 8 ``ring_clk`` cycles of the node taking the request, or of the end of a core reset that the request waits through. Its answer then waits for the next empty slot, or leaves in the slot of the next request as above. A response has op 2, ``node = ring_node_id``, the command's ``reg``, and as ``data`` the 48 data bits of a write as they were sent, or the register value of a read. When the core side refuses a command after a core reset (see Resets), the answer is the command word with op 3.
 
 Registers
 ~~~~~~~~~
@@ -402,6 +402,8 @@ Requests that meet on one resource
      - answered busy, not applied; software rewrites ``lattice_index`` and retries
    * - a ``lattice_data`` access after a core reset, before ``lattice_index`` is written
      - answered busy, not applied, and the index does not move
+   * - a command answered op 2 across a core reset
+     - it ran either before the reset, which then returned the register to its reset value, or after it; which one is free, so software rewrites the register after the reset
 
 Resets
 ------
@@ -417,7 +419,7 @@ Each reset is sampled on its own clock by a two-flop synchronizer, so both edges
    * - ``core_rst_n`` falls
      - after edge 1, ``tex_ready`` and ``smp_valid`` are low. The pipeline, the open quad, the sample queue, all registers and the lattice index are cleared. The lattice contents are kept.
    * - ``core_rst_n`` rises
-     - ``tex_ready`` and ``smp_valid`` stay low through edge 2. ``tex_ready`` may rise after edge 2, so the earliest texel is accepted at edge 3. A ring request that is already high at the core side is answered busy.
+     - ``smp_valid`` stays low through edge 2 and ``tex_ready`` through edge 3, so the first texel is accepted at edge 4. A ring request that is already high at the core side is answered busy.
    * - ``ring_rst_n`` falls
      - after edge 1, ``ring_out_valid`` is low and input words are dropped. A held command and a waiting response are dropped. A command that the core side has already taken completes there, and its answer is discarded.
    * - ``ring_rst_n`` rises
@@ -425,4 +427,4 @@ Each reset is sampled on its own clock by a two-flop synchronizer, so both edges
 
 A core reset that begins after the core side has answered a command, while the ring side has not yet taken the answer, keeps that answer, so the command is answered once with op 2 and is not run again. A core reset alone leaves the ring working: other nodes' words pass, and a request that arrives meanwhile waits and is then answered busy. A ring reset alone leaves the texel stream running. The registers are in the core domain and keep their values through a ring reset.
 
-In test mode (``test_mode`` = 1) the synchronizers are bypassed and each reset input acts directly on its synchronous resets.
+In test mode (``test_mode`` = 1) the synchronizers are bypassed and each reset input acts directly on its synchronous resets, so ``tex_ready``, ``smp_valid`` and ``ring_out_valid`` fall as the reset input falls, and after it rises the ring word sampled at edge 0 is handled and the first texel is accepted at edge 1.

@@ -168,9 +168,9 @@ Resets
 
 Each reset passes a ``reset_sync`` in its own domain. The reset input is sampled by a two-flop synchronizer with no asynchronous clear, so entry to and exit from reset both fall on timed edges. The synchronizer output is the active-low ``active_n``. A registered copy of its inverse is the synchronous reset of every flop in the domain, so every flop enters and leaves reset at the same timed edge. No ASAP7 scan flop has an asynchronous reset, and none is used.
 
-``tex_ready`` and ``smp_valid`` are ANDed with ``active_n`` of the core domain, and ``ring_out_valid`` with that of the ring domain. A port therefore closes one edge after its reset is sampled, before the flops behind it are reset, and no transfer is accepted or offered while they are in reset. The ``tex_ready`` register takes no synchronous reset. Its next value is ANDed with ``active_n`` instead. After a reset ends, ``active_n`` rises after edge 1 and the synchronous reset is last applied at edge 2, so ``tex_ready`` rises after edge 2 and the first texel can be accepted at edge 3, as "MAMEY-TEX interface", section Resets, allows. A texel can never be accepted at an edge at which the pipeline is reset, because both would need ``active_n`` at opposite levels in the same cycle.
+``tex_ready`` and ``smp_valid`` are ANDed with ``active_n`` of the core domain, and ``ring_out_valid`` with that of the ring domain. A port therefore closes one edge after its reset is sampled, before the flops behind it are reset, and no transfer is accepted or offered while they are in reset. The ``tex_ready`` register is cleared by the synchronous reset. After a reset ends, ``active_n`` rises after edge 1 and the synchronous reset is last applied at edge 2, so ``tex_ready`` rises after edge 3 and the first texel can be accepted at edge 4, as "MAMEY-TEX interface", section Resets, allows. A texel can never be accepted at an edge at which the pipeline is reset, because both would need ``active_n`` at opposite levels in the same cycle.
 
-A register behind a clock gate that must be reset has the reset in its gate enable and loads its reset value then. The quad accumulator starts its sum from a flag instead. After a core reset the core side answers a request level that is already high as busy without applying it. After a ring reset the ring side raises no request until the synchronized acknowledge is low, so an acknowledge left from before the reset is absorbed.
+A register behind a clock gate that must be reset has the reset in its gate enable and loads its reset value then. The quad accumulator starts its sum from a flag instead. After a core reset the core side answers a request level that is already high as busy without applying it. The ring reset also passes a two-flop synchronizer into the core domain, which has no bypass in test mode. The core side takes a request only once it has seen the request level low after that copy has risen, because the ring node runs from its power-up state until it has sampled its own reset and can raise a request from random flop values meanwhile. A lattice access is not applied at an edge at which the core side is reset, because that edge also drops the access's answer and the request is then answered busy. After a ring reset the ring side raises no request until the synchronized acknowledge is low, so an acknowledge left from before the reset is absorbed.
 
 In test mode (``test_mode`` = 1) ``active_n`` follows the reset input and the synchronous reset is its inverse, so the reset ports control the flops directly during test. In functional mode ``test_mode`` is held at 0 by case analysis.
 
