@@ -133,8 +133,8 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: ci model-check function-check early-check
 
-ci: model-check function-check ci-flow early-check check-floorplan check-floorplan-fault scan-shift scan-shift-fault xcheck xcheck-fault xcheck-netlist xcheck-netlist-fault kit-update-fault banned-count-fault
-	@echo "ci: 15 passed, 0 failed"
+ci: model-check function-check ci-flow early-check check-floorplan check-floorplan-fault scan-shift scan-shift-fault xcheck xcheck-fault xcheck-netlist xcheck-netlist-fault powerup powerup-fault kit-update-fault banned-count-fault
+	@echo "ci: 17 passed, 0 failed"
 
 model-check:
 	cd $(ROOT) && python3 model/mamey_tex_model.py --check

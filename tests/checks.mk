@@ -4,8 +4,9 @@ SCAN_ODB ?= build/mamey_tex/4_place.odb
 CLOCK_ODB ?= build/mamey_tex/5_cts.odb
 VT_ODB ?= build/mamey_tex/5_cts.odb
 XCHECK_NETLIST ?= $(CHECKS_DIR)/scan_shift/netlist.v
+POWERUP_RTL ?= rtl
 
-.PHONY: scan-shift scan-shift-fault xcheck xcheck-fault xcheck-netlist xcheck-netlist-fault clock-report vt-report
+.PHONY: scan-shift scan-shift-fault xcheck xcheck-fault xcheck-netlist xcheck-netlist-fault powerup powerup-fault clock-report vt-report
 
 # scan shift through every chain of the stitched netlist
 $(CHECKS_DIR)/scan_shift/netlist.v: $(SCAN_ODB) tests/scan_shift/write_netlist.tcl
@@ -62,6 +63,31 @@ xcheck-netlist-fault: $(XCHECK_NETLIST)
 	@grep -m3 "^xcheck: at" $(CHECKS_DIR)/xcheck_netlist_fault/check.log
 	@tail -3 $(CHECKS_DIR)/xcheck_netlist_fault/check.log
 	@echo "xcheck-netlist-fault: the netlist with the broken reset fails"
+
+# power-ups from random flop states, core reset released before the ring reset
+powerup:
+	$(CHECKS_PYTHON) tests/powerup/powerup.py --rtl $(POWERUP_RTL) --work $(CHECKS_DIR)/powerup
+
+# The copy whose crossing is armed without waiting for the ring reset must fail on its
+# power-ups, not on the build.
+powerup-fault:
+	@mkdir -p $(CHECKS_DIR)/powerup_fault
+	sed 's/armed <= (armed | ~request_sync) & ring_released;/armed <= armed | ~request_sync;/' \
+	  $(POWERUP_RTL)/core_registers.sv > $(CHECKS_DIR)/powerup_fault/core_registers.sv
+	@if cmp -s $(POWERUP_RTL)/core_registers.sv $(CHECKS_DIR)/powerup_fault/core_registers.sv; then \
+	  echo "powerup-fault: the arming line was not found, nothing undone"; exit 1; \
+	fi
+	@if $(CHECKS_PYTHON) tests/powerup/powerup.py --rtl $(POWERUP_RTL) --work $(CHECKS_DIR)/powerup_fault \
+	    --replace $(CHECKS_DIR)/powerup_fault/core_registers.sv > $(CHECKS_DIR)/powerup_fault/check.log 2>&1; then \
+	  cat $(CHECKS_DIR)/powerup_fault/check.log; echo "powerup-fault: the RTL armed before the ring reset passed"; exit 1; \
+	fi
+	@if ! grep -q "^powerup: FAILED, [0-9]* of [0-9]* power-ups" $(CHECKS_DIR)/powerup_fault/check.log || \
+	    ! grep -qE " failed \(.*(tex_ready low for|reset value)" $(CHECKS_DIR)/powerup_fault/check.log; then \
+	  cat $(CHECKS_DIR)/powerup_fault/check.log; echo "powerup-fault: the check failed without a slot or register from a power-up command"; exit 1; \
+	fi
+	@grep -m3 " failed (" $(CHECKS_DIR)/powerup_fault/check.log
+	@tail -3 $(CHECKS_DIR)/powerup_fault/check.log
+	@echo "powerup-fault: the RTL armed before the ring reset fails"
 
 # clock tree and threshold flavours
 clock-report:
