@@ -117,7 +117,23 @@ if {$setup_margin > 0.0} {
   puts "eco: [llength $skew_endpoints] endpoints under the setup margin of $setup_margin ps at SS"
 }
 
-if {$worst >= 0.0 && !$slew_violations && !$cap_violations && ![llength $marker_nets] && ![llength $skew_endpoints]} {
+# clock pin slew
+# the tree builder can hang a flop straight on a branch net above the leaves, whose far end then
+# gives its clock pin more slew than sign-off allows at TT (60 ps). such a pin gets an SLVT
+# buffer of its own beside it. the session has no TT view, so ECO_CLOCK_SLEW is the limit at SS,
+# where clock slews are about 1.16 times those at TT (74.7 against 64.4 ps on run c4's pin).
+set clock_slew_limit [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? double($::env(ECO_CLOCK_SLEW)) : 65.0}]
+set slow_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[string match SDFH* [[$inst getMaster] getName]] && [get_property $pin slew_max] > $clock_slew_limit} {
+    lappend slow_clock_pins $pin
+  }
+}
+puts "eco: [llength $slow_clock_pins] flop clock pins over $clock_slew_limit ps of slew at SS"
+
+if {$worst >= 0.0 && !$slew_violations && !$cap_violations && ![llength $marker_nets] && ![llength $skew_endpoints] \
+    && ![llength $slow_clock_pins]} {
   keep_routed "no timing or electrical violation and no router marker"
 }
 
@@ -127,6 +143,26 @@ foreach inst [$block getInsts] {
 }
 set pins_before [routed_pins $block]
 global_route -start_incremental
+
+# buffers at slow clock pins, as planned above
+# the flop's clock comes later by the buffer's delay, so hold is judged again below
+set clock_buffers 0
+foreach pin $slow_clock_pins {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set flop [$inst getName]
+  set clock_pin [$inst findITerm CLK]
+  lassign [$clock_pin getAvgXY] found x y
+  set slew [get_property $pin slew_max]
+  insert_buffer -net [[$clock_pin getNet] getName] -load_pins [get_pins $flop/CLK] -buffer_cell BUFx2_ASAP7_75t_SL \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name core_clk_slew_$clock_buffers -net_name core_clk_slew_$clock_buffers
+  incr clock_buffers
+  puts [format "eco: %s: clock slew %.1f to %.1f ps at SS, setup %.1f ps outgoing, hold %.1f ps at D and %.1f ps at SI" \
+    $flop $slew [get_property [get_pins $flop/CLK] slew_max] {*}[lrange [flop_slacks $flop] 1 3]]
+}
+if {$clock_buffers} {
+  set worst [report_eco "clock buffers"]
+}
 
 # electrical and timing repair
 # Hold buffers come from LVT and RVT only, as in routing. The margins only cover the change
