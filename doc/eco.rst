@@ -73,12 +73,13 @@ its own into ``build/mamey_tex_eco/``. ``make eco-finish`` runs them in order.
      - ``flow/finish.tcl`` and ``flow/drc.tcl`` of the frozen flow with the kit's files: fillers,
        database, DEF, netlist, extraction with the updated rules, the router's check, then GDS.
 
-Changes on run r8
------------------
+Changes on run r11
+------------------
 
-The figures below come from the ECO stages that ``make signoff`` ran in run r8, the
-clean-checkout build of release 1.0, on its frozen final database. Setup is at SS and hold at FF, with the updated extraction wherever
-a net has wires and the updated placement estimate for the nets that lost theirs.
+The figures below come from the ECO stages that ``make signoff`` ran in run r11, the
+clean-checkout build of release 1.2, on its frozen final database. Setup is at SS and hold at FF,
+with the updated extraction wherever a net has wires and the updated placement estimate for the
+nets that lost theirs.
 
 .. list-table::
    :header-rows: 1
@@ -88,12 +89,12 @@ a net has wires and the updated placement estimate for the nets that lost theirs
      - Cells
      - Detail
    * - banned and replaced
-     - 4,659
-     - INVx1_ASAP7_75t_R 4,394, INVx1_ASAP7_75t_SL 184, INVx1_ASAP7_75t_L 81, each by the INVx2 of
-       its flavour. 2,731 grew into a free site beside them, and 1,928 had none.
+     - 4,644
+     - INVx1_ASAP7_75t_R 4,462, INVx1_ASAP7_75t_SL 137, INVx1_ASAP7_75t_L 45, each by the INVx2 of
+       its flavour. 2,685 grew into a free site beside them, and 1,959 had none.
    * - banned and moved
-     - 1,902
-     - legalized by at most 3.1 um. Their 3,786 nets lost their wires.
+     - 1,926
+     - legalized. The 3,836 nets on them lost their wires.
    * - resized, banned ones aside
      - 0
      -
@@ -101,16 +102,13 @@ a net has wires and the updated placement estimate for the nets that lost theirs
      - 0
      -
    * - added
-     - 8
+     - 2
      - BUFx2_ASAP7_75t_R hold buffers
    * - removed
      - 0
      -
-   * - reconnected
-     - 7
-     - the loads of the new hold buffers
 
-The changed share is therefore 0 of the frozen block's 45,817 standard cells (``make
+The changed share is therefore 0 of the frozen block's 45,739 standard cells (``make
 changed-share`` on the ECO's final database, limit 6%), with no banned instance left and the eight
 macros at their frozen places and orientations. The tree needed no repair step, since skew stayed
 under 72 ps.
@@ -122,54 +120,54 @@ Timing before and after
    :header-rows: 1
 
    * - Item
-     - Frozen r8, platform rules
+     - Frozen r11, platform rules
      - Before, updated rules
      - After repair, estimate
    * - func setup WNS at SS
-     - +35.3 ps
-     - +15.3 ps
-     - +22.9 ps
+     - +30.9 ps
+     - +16.2 ps
+     - +21.4 ps
    * - func hold WNS at FF
-     - +4.3 ps
-     - +4.7 ps
-     - +5.0 ps
+     - +2.3 ps
+     - +2.2 ps
+     - +5.2 ps
    * - func setup and hold TNS
      - 0
      - 0
      - 0
    * - shift setup WNS at SS, hold WNS at FF
-     - +430.2 ps, +4.3 ps (sign-off)
-     - +753.2 ps, +5.7 ps
+     - +404.2 ps, +2.3 ps (sign-off)
+     - +759.1 ps, +13.8 ps
      - not timed
    * - core clock insertion, flops and SRAM clock pins
-     - 254.0 to 322.8 ps
-     - 258.0 to 328.7 ps
-     - up to 325.0 ps
+     - 244.1 to 305.8 ps
+     - 248.0 to 311.6 ps
+     - up to 309.4 ps
    * - core clock skew
-     - 68.8 ps
-     - 70.7 ps
-     - 67.7 ps
+     - 61.7 ps
+     - 63.6 ps
+     - 62.5 ps
    * - slew and capacitance violations
      - 0
      - 0
      - 0
    * - static IR drop, VDD and VSS
-     - 1.85% and 1.94%
+     - 1.64% and 2.48%
      - not run
-     - 1.82% and 1.95% after routing (sign-off)
+     - 1.65% and 2.30% after routing (sign-off)
 
-The frozen column comes from the sign-off run of r8, the others from the ECO's stage reports.
+The frozen column comes from the sign-off run of r11, the others from the ECO's stage reports.
 In shift mode sign-off's worst setup path is the crossing from ``ack_busy`` to ``held_word``,
-bounded by its maximum delay, at +430.2 ps, while the ECO's report gives +753.2 ps with the
+bounded by its maximum delay, at +404.2 ps, while the ECO's report gives +759.1 ps with the
 updated rules. That difference has not been traced.
 
 Routing
 -------
 
-3,802 nets had changed: 3,786 whose cells the swap moved, 8 that repair took up, and the nets of
-the new buffers. Only those lost their wires. The detailed router still made its passes over the
-whole die, with 3,808, 295, 241, 1 and then 0 markers, in 76.7 minutes on 8 threads, and needed no
-restart after DRT-1231.
+3,840 nets had changed: 3,836 whose cells the swap moved, and the nets of the new buffers. Only
+those lost their wires. The detailed router still made its passes over the whole die, with 3,338,
+279, 230, 1, 1 and then 0 markers, in 24.2 minutes on 8 threads, and needed no restart after
+DRT-1231.
 
 After routing
 -------------
@@ -181,41 +179,42 @@ The finished ECO database, extracted with the updated rules (``finish`` lines of
    :header-rows: 1
 
    * - Item
-     - Frozen r8, platform rules
+     - Frozen r11, platform rules
      - ECO'd, updated rules
    * - func setup WNS and TNS at SS
-     - +35.3 ps, 0
-     - +16.5 ps, 0
+     - +30.9 ps, 0
+     - +12.3 ps, 0
    * - func hold WNS and TNS at FF
-     - +3.6 ps, 0
-     - +3.0 ps, 0
+     - +2.4 ps, 0
+     - +4.8 ps, 0
    * - slew and capacitance violations
      - 0 and 0
      - 0 and 0
    * - core clock insertion, flops and SRAM clock pins
-     - 254.0 to 322.8 ps
-     - 257.8 to 326.7 ps
+     - 244.1 to 305.8 ps
+     - 248.4 to 311.2 ps
    * - core clock skew
-     - 68.8 ps
-     - 68.8 ps
+     - 61.7 ps
+     - 62.8 ps
    * - SLVT share
-     - 25.1% of 45,817
-     - 25.1% of 45,825
+     - 25.0% of 45,739
+     - 25.0% of 45,741
    * - utilization
-     - 56.8%
-     - 57.1%
+     - 56.7%
+     - 57.0%
    * - banned instances
-     - 4,659
+     - 4,644
      - 0
    * - changed share, banned cells aside
      -
-     - 0 of 45,817 (0.00%)
+     - 0 of 45,739 (0.00%)
    * - router check markers after fillers, off the checker's tile lines
-     - 413, 2
-     - 431, 3
+     - 376, 0
+     - 352, 0
 
 ``signoff run signoff/mamey_tex_eco.toml`` on this database, with the updated rules at SS, TT and
-FF, gave ``SIGNOFF PASS mamey_tex_eco: 28 passed`` (the lock check is not applicable in a clean clone). Its [frozen] check found logic, pins, pin order
-and outline unchanged, its goals counted 1,902 moved cells (the legalized INVx2, limit 2,748) and
-64.5 ps of skew, and static IR drop was 1.82% on VDD and 1.95% on VSS at 68.4 mW. The figures that
+FF, gave ``SIGNOFF PASS mamey_tex_eco: 28 passed`` (the lock check is not applicable in a clean
+clone). Its [frozen] check found logic, pins, pin order and outline unchanged, its goals counted
+1,926 moved cells (the legalized INVx2, limit 2,748) and 63.4 ps of skew, and static IR drop was
+1.65% on VDD and 2.30% on VSS at 68.1 mW. The figures that
 rest on the typical-only SRAM view are estimates, as for the frozen block.

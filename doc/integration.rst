@@ -56,17 +56,17 @@ Clocks
    :widths: 40 30 30
 
    * - Clock arrival at SS, extracted
-     - Frozen block, run r8
-     - ECO'd block (hand-off), run r8
+     - Frozen block, run r11
+     - ECO'd block (hand-off), run r11
    * - flops and SRAM clock pins, earliest to latest
-     - 254.0 to 322.8 ps
-     - 257.8 to 326.7 ps
+     - 244.1 to 305.8 ps
+     - 248.4 to 311.2 ps
    * - skew
-     - 68.8 ps
-     - 68.8 ps
+     - 61.7 ps
+     - 62.8 ps
    * - clock gate pins, earliest
-     - 165.8 ps
-     - 169.0 ps
+     - 146.3 ps
+     - 149.4 ps
 
 The parent should balance its leaf against the latency in the delivered timing model, which is written from the ECO'd block, rather than against these figures.
 
@@ -111,9 +111,9 @@ Every data output is driven straight from a register, and ``tex_ready`` and ``sm
 Power and IR
 ------------
 
-The block has one supply pair, VDD and VSS, at 0.7 V nominal and 0.63 V at SS. Its supply pins are the VDD and VSS stripes on M9. Its power at SS on the running stream of the workload test is 68.4 mW for the ECO'd block of run r8 (68.0 mW frozen), of which the eight SRAMs take 48.8 mW. The SRAM figure is their Liberty power plus the budget of 3 mW each, so it is an estimate.
+The block has one supply pair, VDD and VSS, at 0.7 V nominal and 0.63 V at SS. Its supply pins are the VDD and VSS stripes on M9. Its power at SS on the running stream of the workload test is 68.1 mW for the ECO'd block of run r11 (67.8 mW frozen), of which the eight SRAMs take 48.8 mW. The SRAM figure is their Liberty power plus the budget of 3 mW each, so it is an estimate.
 
-The block keeps static IR drop within 3% per rail, 18.9 mV at SS, measured from the points at which the parent's supply reaches its M9 pins. The ECO'd block of run r8 gives 1.82% on VDD and 1.95% on VSS with those points 40 um apart. The drop in the parent's grid and bumps above those points belongs to the parent's own budget, since the drops of the two levels add. The block's figure assumes that every M9 supply stripe is fed at points no more than about 40 um apart along its length. Fed only at the block edges, one stripe would drop about 23 mV (estimate), which exceeds the block's whole budget.
+The block keeps static IR drop within 3% per rail, 18.9 mV at SS, measured from the points at which the parent's supply reaches its M9 pins. The ECO'd block of run r11 gives 1.65% on VDD and 2.30% on VSS with those points 40 um apart. The drop in the parent's grid and bumps above those points belongs to the parent's own budget, since the drops of the two levels add. The block's figure assumes that every M9 supply stripe is fed at points no more than about 40 um apart along its length. Fed only at the block edges, one stripe would drop about 23 mV (estimate), which exceeds the block's whole budget.
 
 Supply connection
 ~~~~~~~~~~~~~~~~~
@@ -130,7 +130,7 @@ Hand-off views
 
 The views below are built by ``make handoff`` from the ECO'd database into ``build/mamey_tex_eco/handoff/`` and are delivered with "MAMEY-TEX kit-update ECO", the note of the ECO's changes and of the timing before and after it. Each Liberty model is written in an OpenROAD session of its own with one corner loaded, from a copy of the functional SDC without ``set_driving_cell``, since with both corners loaded the fast model took the slow clock-to-output delay and with the driving cell every arc carried its delay. The SPEF is checked against a fresh extraction of the database with the updated rules before the models are written.
 
-The Liberty models assume an ideal driver on every input, the clock port included: no driving cell, a zero transition at the pin and the clock edge at the ``core_clk`` pin at time 0. Each register's clock arrival in the models is the block's own insertion delay from that pin, with the tree as routed. The constraints, and the flat timing of sign-off, drive every input through ``BUFx4_ASAP7_75t_R``, which adds that cell's delay and output slew at the clock pin and at every data input. The two readings therefore differ slightly. On run r8 the worst hold at FF of the frozen block was 4.3 ps in flat timing and 2.7 ps in its FF model. The difference comes from the drivers that the model leaves out. A parent that times the block with these models must put its own clock driver and the arrival of its clock leaf at the ``core_clk`` pin.
+The Liberty models assume an ideal driver on every input, the clock port included: no driving cell, a zero transition at the pin and the clock edge at the ``core_clk`` pin at time 0. Each register's clock arrival in the models is the block's own insertion delay from that pin, with the tree as routed. The constraints, and the flat timing of sign-off, drive every input through ``BUFx4_ASAP7_75t_R``, which adds that cell's delay and output slew at the clock pin and at every data input. The two readings therefore differ slightly. On run r11 the worst hold at FF of the ECO'd block was 4.5 ps in flat timing and 3.5 ps in its FF model. The difference comes from the drivers that the model leaves out. A parent that times the block with these models must put its own clock driver and the arrival of its clock leaf at the ``core_clk`` pin.
 
 Every path that starts or ends at an SRAM rests on the typical-only ``fakeram_256x64`` view, derated by 10% late and early at every corner, so the models' arcs through the gather stage, the SRAM power (their Liberty power plus the budget of 3 mW each) and the IR drop around the macros are estimates. The GDS holds the SRAMs as empty cells.
 

@@ -262,9 +262,42 @@ Every run is the full design at WEIGHT_BITS 9, on 8 threads. Setup is at SS and 
      - 45,440
      - 6,319
      - 24.8%
+   * - r11
+     - a3eabbc
+     - release 1.2 frozen block, ECO stage with the setup margin, extracted, signed off
+     - +30.9
+     - 0
+     - +2.3
+     - 0 (global route)
+     - 0
+     - 45,739
+     - 6,239
+     - 25.0%
+   * - r11 ECO
+     - a3eabbc
+     - release 1.2 kit-update ECO, routed, updated extraction, signed off
+     - +12.3
+     - 0
+     - +4.5
+     - 0 (global route)
+     - 0
+     - 45,741
+     - 6,307
+     - 25.0%
+   * - c4
+     - a3eabbc
+     - release 1.2 mamey_tex_compact, routed, extracted, signed off
+     - ⟨C4_SETUP⟩
+     - 0
+     - ⟨C4_HOLD⟩
+     - 0 (global route)
+     - ⟨C4_DRC⟩
+     - ⟨C4_CELLS⟩
+     - ⟨C4_AREA⟩
+     - ⟨C4_SLVT⟩
 
-Run d1 ended with 4 router markers (M4 spacing at the abutted macro rows); r5 was stopped in detailed routing. Runs up to r5 give the time of day of their RTL, and later runs its commit. Run r6 is the first routed run of the current RTL and carries the first full sign-off run. Run r7 is the first that passes sign-off, and the row r7 ECO is the kit-update ECO on its final database. Run r8 is the clean-checkout ``make signoff`` of release 1.0: r7's stages, byte for byte up to routing, and the routing ECO stage with the setup margin for the kit update; the row r8 ECO is its kit-update ECO, described in "MAMEY-TEX kit-update ECO". Run r9 built release 1.0 again with release 1.1's scripts, and its stage figures equal r8's up to the finished database. Run c1 placed three macro-block positions of the derivative mamey_tex_compact, run c2 is its first clean-checkout sign-off run, which missed VSS IR drop, and run c3 the clean-checkout run that signed it off as release 1.1. Run r10 signed off release 1.0's two levels again with release 1.1's scripts, from r9's databases.
+Run d1 ended with 4 router markers (M4 spacing at the abutted macro rows); r5 was stopped in detailed routing. Runs up to r5 give the time of day of their RTL, and later runs its commit. Run r6 is the first routed run of the current RTL and carries the first full sign-off run. Run r7 is the first that passes sign-off, and the row r7 ECO is the kit-update ECO on its final database. Run r8 is the clean-checkout ``make signoff`` of release 1.0: r7's stages, byte for byte up to routing, and the routing ECO stage with the setup margin for the kit update; the row r8 ECO is its kit-update ECO, described in "MAMEY-TEX kit-update ECO". Run r9 built release 1.0 again with release 1.1's scripts, and its stage figures equal r8's up to the finished database. Run c1 placed three macro-block positions of the derivative mamey_tex_compact, run c2 is its first clean-checkout sign-off run, which missed VSS IR drop, and run c3 the clean-checkout run that signed it off as release 1.1. Run r10 signed off release 1.0's two levels again with release 1.1's scripts, from r9's databases. Runs r11 and c4 are the clean-checkout builds of release 1.2, whose RTL mends two reset faults of the register crossing: r11 the frozen block and its kit-update ECO, c4 the derivative.
 
-Records: ``c3_signoff.rst`` (the derivative's supply-grid fix and release 1.1 sign-off), ``r10_release10.rst`` (release 1.0 signed off again, and its router-check markers off the tile lines), ``c2_signoff.rst`` (the derivative's clean-checkout sign-off and its IR miss), ``c1_floorplan.rst`` (the derivative's floorplan probes and pictures), ``r9_release10.rst`` (release 1.0 built again, and the shift-mode path), ``r8_signoff.rst`` (the setup margin by useful skew, its trial on r7, and the clean-checkout sign-off of both levels), ``r7_route.rst`` (the routing stage with measured margins and the chains restitched by clock leaf), ``r6_margins.rst`` (the estimate errors, hold buffers and kit-update trial measured on r6, and two rejected skew attempts), ``r6_route.rst`` (the first routed run of the current RTL, its clock slew fix and the first full sign-off run), ``d1_route.rst`` (the first detailed route and its four markers), ``r5_route.rst`` (the routing stage on the RTL before the S13 sample register), ``r1_placement.rst`` (first placement and the SLVT share), ``r3_clock_tree.rst`` (the trial tree against review finding R3), ``size.rst`` (the cell counts behind WEIGHT_BITS).
+Records: ``r11_release12.rst`` (release 1.2's frozen block and kit-update ECO), ``c4_release12.rst`` (release 1.2's derivative and its clock-pin slew fix), ``c3_signoff.rst`` (the derivative's supply-grid fix and release 1.1 sign-off), ``r10_release10.rst`` (release 1.0 signed off again, and its router-check markers off the tile lines), ``c2_signoff.rst`` (the derivative's clean-checkout sign-off and its IR miss), ``c1_floorplan.rst`` (the derivative's floorplan probes and pictures), ``r9_release10.rst`` (release 1.0 built again, and the shift-mode path), ``r8_signoff.rst`` (the setup margin by useful skew, its trial on r7, and the clean-checkout sign-off of both levels), ``r7_route.rst`` (the routing stage with measured margins and the chains restitched by clock leaf), ``r6_margins.rst`` (the estimate errors, hold buffers and kit-update trial measured on r6, and two rejected skew attempts), ``r6_route.rst`` (the first routed run of the current RTL, its clock slew fix and the first full sign-off run), ``d1_route.rst`` (the first detailed route and its four markers), ``r5_route.rst`` (the routing stage on the RTL before the S13 sample register), ``r1_placement.rst`` (first placement and the SLVT share), ``r3_clock_tree.rst`` (the trial tree against review finding R3), ``size.rst`` (the cell counts behind WEIGHT_BITS).
 
-``signoff.csv`` holds the main sign-off figures of run r8 for both release 1.0 levels, which run r10 wrote again unchanged, and of run c3 for mamey_tex_compact, each written by its sign-off run (``--record``). Later sign-off runs compare their figures with it.
+``signoff.csv`` holds the main sign-off figures of run r11 for mamey_tex and mamey_tex_eco and of run c4 for mamey_tex_compact, each written by its sign-off run (``--record``). Later sign-off runs compare their figures with it.
