@@ -156,14 +156,14 @@ Every path that starts or ends at an SRAM rests on the typical-only ``fakeram_25
 Compact derivative
 ------------------
 
-mamey_tex_compact is the same RTL, ports, clocks, modes and timing budgets in a smaller outline, built on the updated kit from synthesis on. Everything above holds for it except the figures in this section, which are from run c3, its release 1.1 sign-off. Its hand-off set is built by ``make compact-handoff`` into ``build/mamey_tex_compact/handoff/`` with the same views, written the same way, and its models assume the same ideal drivers.
+mamey_tex_compact is the same RTL, ports, clocks, modes and timing budgets in a smaller outline, built on the updated kit from synthesis on. Everything above holds for it except the figures in this section, which are from run c4, its release 1.2 sign-off. Its hand-off set is built by ``make compact-handoff`` into ``build/mamey_tex_compact/handoff/`` with the same views, written the same way, and its models assume the same ideal drivers.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Item
-     - mamey_tex_compact, run c3
+     - mamey_tex_compact, run c4
    * - die
      - 158.652 x 122.040 um (19,361.9 um\ :sup:`2`, 1.300 to 1), core 154.332 x 117.720 um inside a 2.16 um margin
    * - macro block
@@ -179,12 +179,12 @@ mamey_tex_compact is the same RTL, ports, clocks, modes and timing budgets in a 
    * - feed points used for IR
      - three on each M9 stripe, 40 um apart (y = 21.02, 61.02 and 101.02 um)
    * - clock arrival at SS, extracted, flops and SRAM clock pins
-     - 263.2 to 324.7 ps, skew 61.5 ps; clock gate pins from 165.1 ps
+     - 247.7 to 298.8 ps, skew 51.1 ps; clock gate pins from 143.5 ps
    * - worst setup and hold in the models
-     - +36.8 ps at SS, +7.0 ps at FF
+     - +29.2 ps at SS, +2.7 ps at FF
    * - power at SS, workload stream
-     - 68.2 mW, 48.9 mW of it in the SRAMs (estimate, as above)
+     - 68.1 mW, 48.9 mW of it in the SRAMs (estimate, as above)
    * - static IR drop from the feed points
-     - 2.01% on VDD and 2.38% on VSS, highest at clock buffers in the west channel
+     - 1.85% on VDD and 2.02% on VSS, highest at clock buffers in the west channel
 
 The parent must feed every M9 stripe of the derivative at least at the three points listed, which are 40 um apart as for release 1.0. Its grid keeps the core grid's vias 0.81 um from each macro, where release 1.0 keeps them 1.08 um away, so that the rail below the south row of banks is fed under the banks.

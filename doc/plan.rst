@@ -23,7 +23,7 @@ Module                        Clock       Function
 
 Every stage carries a valid bit and a slot bit on the free clock. Data registers load only when their stage is valid, through clock gates placed beside the registers they drive. A wide stage is split into two or three gate groups by field, with one buffer level below each gate.
 
-The size estimate below set the first floorplan. ``WEIGHT_BITS`` was planned at 9, to be set within 6 to 9 after the first synthesis so as to come nearest 50,000 placed cells. At 9 bits, the largest setting the specification accepts, the block has 43,001 placed cells (run r8) and 45,817 after routing. Every smaller setting moves it further from 50,000, so ``WEIGHT_BITS`` stays at 9 and the planned size is corrected to the measured one. The design is neither padded nor cut to reach the earlier figure. The measured counts by run are given in the run record "Size and the choice of WEIGHT_BITS".
+The size estimate below set the first floorplan. ``WEIGHT_BITS`` was planned at 9, to be set within 6 to 9 after the first synthesis so as to come nearest 50,000 placed cells. At 9 bits, the largest setting the specification accepts, the block has 42,912 placed cells (run r11) and 45,739 after routing. Every smaller setting moves it further from 50,000, so ``WEIGHT_BITS`` stays at 9 and the planned size is corrected to the measured one. The design is neither padded nor cut to reach the earlier figure. The measured counts by run are given in the run record "Size and the choice of WEIGHT_BITS".
 
 ================================================  ================
 Unit                                              Cells (estimate)
@@ -255,7 +255,7 @@ rails, M1 and M2 with vias V1 to V4   0.7%, 4.4 mV   0.4 mV
 total                                 3.0%, 18.9 mV  7.2 mV
 ====================================  =============  ======================================
 
-The macros' grid keeps the core grid's rails and vias out of a halo round each macro. Rows stop 1.08 um short of a macro, so the rail that bounds the last row below a bank lies on the edge of a 1.08 um halo, and its vias are dropped under the whole bank row. That rail is then fed only from the channels and the ends of the block. Release 1.0's grid has this halo and meets the limit. On the derivative the rail carried the worst VSS drop (3.95%, run c2), so its grid uses a halo of 0.81 um, which keeps those vias, and VSS then read 2.38% (run c3).
+The macros' grid keeps the core grid's rails and vias out of a halo round each macro. Rows stop 1.08 um short of a macro, so the rail that bounds the last row below a bank lies on the edge of a 1.08 um halo, and its vias are dropped under the whole bank row. That rail is then fed only from the channels and the ends of the block. Release 1.0's grid has this halo and meets the limit. On the derivative the rail carried the worst VSS drop (3.95%, run c2), so its grid uses a halo of 0.81 um, which keeps those vias, and VSS then read 2.38% (run c3) and 2.02% (run c4).
 
 The estimates are worked out as follows. An M9 stripe collects 6.8 uA/um\ :sup:`2` x 10 um = 68 uA per um of its length and has 0.2 ohm per um. Fed at points 40 um apart it drops 68 uA/um x 0.2 ohm/um x 40\ :sup:`2` / 8 = 2.7 mV. M8 between M9 stripes adds 0.2 mV, and the V8 array at each crossing (0.68 mA through about 0.7 ohm) adds 0.5 mV. Fed only at the north and south edges, the same stripe would drop about 23 mV, so the analysis assumes feed points over the block, as stated in "MAMEY-TEX integration notes", section Power and IR.
 

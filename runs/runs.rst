@@ -287,14 +287,14 @@ Every run is the full design at WEIGHT_BITS 9, on 8 threads. Setup is at SS and 
    * - c4
      - a3eabbc
      - release 1.2 mamey_tex_compact, routed, extracted, signed off
-     - ⟨C4_SETUP⟩
+     - +29.2
      - 0
-     - ⟨C4_HOLD⟩
+     - +2.7
      - 0 (global route)
-     - ⟨C4_DRC⟩
-     - ⟨C4_CELLS⟩
-     - ⟨C4_AREA⟩
-     - ⟨C4_SLVT⟩
+     - 249 (ECO route); 0 in sign-off
+     - 45,300
+     - 6,310
+     - 25.0%
 
 Run d1 ended with 4 router markers (M4 spacing at the abutted macro rows); r5 was stopped in detailed routing. Runs up to r5 give the time of day of their RTL, and later runs its commit. Run r6 is the first routed run of the current RTL and carries the first full sign-off run. Run r7 is the first that passes sign-off, and the row r7 ECO is the kit-update ECO on its final database. Run r8 is the clean-checkout ``make signoff`` of release 1.0: r7's stages, byte for byte up to routing, and the routing ECO stage with the setup margin for the kit update; the row r8 ECO is its kit-update ECO, described in "MAMEY-TEX kit-update ECO". Run r9 built release 1.0 again with release 1.1's scripts, and its stage figures equal r8's up to the finished database. Run c1 placed three macro-block positions of the derivative mamey_tex_compact, run c2 is its first clean-checkout sign-off run, which missed VSS IR drop, and run c3 the clean-checkout run that signed it off as release 1.1. Run r10 signed off release 1.0's two levels again with release 1.1's scripts, from r9's databases. Runs r11 and c4 are the clean-checkout builds of release 1.2, whose RTL mends two reset faults of the register crossing: r11 the frozen block and its kit-update ECO, c4 the derivative.
 

@@ -25,20 +25,20 @@ mamey_tex_compact,bench_samples_per_kcycle,250
 mamey_tex_compact,bench_stream_end_ns,69849
 mamey_tex_compact,bench_stream_start_ns,67510
 mamey_tex_compact,bench_texels_per_kcycle,1000
-mamey_tex_compact,cell_area_um2,6319.22
+mamey_tex_compact,cell_area_um2,6310.02
 mamey_tex_compact,core_area_um2,18168
 mamey_tex_compact,die_area_um2,19361.9
 mamey_tex_compact,die_aspect_ratio,1.3
-mamey_tex_compact,excepted_endpoints,1808
+mamey_tex_compact,excepted_endpoints,1980
 mamey_tex_compact,exceptions,28
-mamey_tex_compact,hold_slack_ns,0.007425
+mamey_tex_compact,hold_slack_ns,0.002678
 mamey_tex_compact,max_delays_ns,10.909
 mamey_tex_compact,period_ns,0.909
-mamey_tex_compact,power_mw,68.2453
-mamey_tex_compact,setup_slack_ns,0.036836
-mamey_tex_compact,synth_cells,43256
-mamey_tex_compact,timed_endpoints,17924
-mamey_tex_compact,wire_length_um,260367
+mamey_tex_compact,power_mw,68.0683
+mamey_tex_compact,setup_slack_ns,0.029153
+mamey_tex_compact,synth_cells,43119
+mamey_tex_compact,timed_endpoints,17932
+mamey_tex_compact,wire_length_um,256574
 mamey_tex_eco,bench_cycles,76842
 mamey_tex_eco,bench_quad_latency_cycles,18
 mamey_tex_eco,bench_samples_per_kcycle,250

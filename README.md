@@ -12,10 +12,10 @@ Release 1.2 is tag `release-1.2`. Its RTL mends two reset faults of the register
 
 Every level was built again from this RTL, each from a clean clone of commit a3eabbc with an empty build folder and an empty `HOME` on 8 threads:
 
-- run r11, `make signoff`: the frozen block and its kit-update ECO, **SIGNOFF PASS mamey_tex** and ⟨ECO_VERDICT⟩ ("r11: release 1.2, the frozen block and its kit-update ECO on the mended RTL" in `runs/`);
-- run c4, `make signoff-compact`: the compact derivative, ⟨C4_VERDICT⟩ ("c4: release 1.2, mamey_tex_compact on the mended RTL" in `runs/`).
+- run r11, `make signoff`: the frozen block and its kit-update ECO, **SIGNOFF PASS mamey_tex** and **SIGNOFF PASS mamey_tex_eco** ("r11: release 1.2, the frozen block and its kit-update ECO on the mended RTL" in `runs/`);
+- run c4, `make signoff-compact`: the compact derivative, **SIGNOFF PASS mamey_tex_compact**, after one fix of the routing ECO stage ("c4: release 1.2, mamey_tex_compact on the mended RTL" in `runs/`).
 
-Every own check of each level passed. The commits after a3eabbc change documents, tests and the routing ECO stage's clock-slew step (commit 73c64ff), which run c4 ran and which leaves run r11's databases as they are (its worst register clock pin reads 55.5 ps at SS against the step's 65 ps). `runs/signoff.csv` was written by the three sign-off runs. Timing figures are at SS (0.63 V, 100 C) with 5% OCV unless stated.
+Every own check of each level passed. The commits after a3eabbc change documents, tests and the routing ECO stage's clock-slew step (commit 73c64ff). Run c4's clone was moved to that commit after its first sign-off run and built again from the routing ECO stage. The step leaves run r11's databases as they are, since r11's worst register clock pin reads 55.5 ps at SS against the step's 65 ps. `runs/signoff.csv` was written by the three sign-off runs. Timing figures are at SS (0.63 V, 100 C) with 5% OCV unless stated.
 
 Releases 1.0 (tag `release-1.0`, run r8) and 1.1 (tag `release-1.1`, run c3) are built from the RTL before the mend and carry both faults. Their run records stay in `runs/`.
 
@@ -82,30 +82,31 @@ In run r11 the kit update takes setup at SS from +30.9 to +16.2 ps. All 4,644 ba
 
 `signoff run signoff/mamey_tex_eco.toml` gave **SIGNOFF PASS mamey_tex_eco** (28 passed; lock not applicable in the clean clone). Power at SS is 68.1 mW. `make handoff` built the hand-off set into `build/mamey_tex_eco/handoff/` (GDS, netlist, abstract LEF, SPEF, Liberty at SS and FF each written in an OpenROAD session of its own, SDC of func and shift); its models read setup +12.3 ps at SS and hold +3.5 ps at FF.
 
-## Release 1.1: mamey_tex_compact
+## Compact derivative: mamey_tex_compact
 
-mamey_tex_compact is the same RTL, ports, clocks, modes and targets in a die of 158.652 x 122.040 um (19,361.9 um2, 13% less than release 1.0), built on the updated kit from synthesis on: its own synthesis with the kit's dont-use list, the scaled RC set-up in placement and repair, the scaled extraction rules at every corner, and a routing ECO stage with a setup margin of 0. Its floorplan keeps two rows of four banks with 15.12 um channels and places the block north of centre, so that the southern units get a band of 23.8 um ("c1: floorplan of mamey_tex_compact" in `runs/`). `make signoff-compact` builds and signs it off; `signoff/mamey_tex_compact.toml` is its configuration.
+mamey_tex_compact is the same RTL, ports, clocks, modes and targets in a die of 158.652 x 122.040 um (19,361.9 um2, 13% less than the frozen block), built on the updated kit from synthesis on: its own synthesis with the kit's dont-use list, the scaled RC set-up in placement and repair, the scaled extraction rules at every corner, and a routing ECO stage with a setup margin of 0. Its floorplan keeps two rows of four banks with 15.12 um channels and places the block north of centre, so that the southern units get a band of 23.8 um ("c1: floorplan of mamey_tex_compact" in `runs/`). Its supply grid keeps the core grid's vias 0.81 um from each macro, so that the rail below the south row of banks is fed under the banks ("c3: release 1.1, the derivative with its supply grid mended"). `make signoff-compact` builds and signs it off; `signoff/mamey_tex_compact.toml` is its configuration.
 
-Release 1.1 is tag `release-1.1`, built and signed off by run c3: `make signoff-compact` from a clean clone of commit 2118286 with an empty build folder and an empty `HOME` ("c3: release 1.1, the derivative with its supply grid mended" in `runs/`). The first sign-off run failed only on the pending row of c2's VSS drop, which the drop no longer reached; with the row removed (commit 551e18b, no stage input changed) the sign-off target ran again in the same clone and gave **SIGNOFF PASS mamey_tex_compact**, with every own check passing. Run c2 had missed static IR drop on VSS (3.95%): the rail bounding the last row below the south banks had lost its vias under the banks to the supply grid's macro halo. The derivative's grid now uses a halo of 0.81 um, and VSS reads 2.38%.
+In release 1.2 it is built and signed off by run c4. Its first sign-off run failed only on clock slew at TT at one flop (64.4 ps against 60), which the tree builder had hung straight on a branch net 35 um from its driver. The routing ECO stage now gives such a clock pin a buffer of its own, and `make signoff-compact` ran again in the same clone from that stage, which gave **SIGNOFF PASS mamey_tex_compact** with every own check passing.
 
-![Routed derivative, run c3](runs/c3_final.jpg)
+![Routed derivative, run c4](runs/c4_final.jpg)
 
-| Target | Limit | Measured | Source in run c3 |
+| Target | Limit | Measured | Source in run c4 |
 |---|---|---|---|
-| setup, both modes, SS, TT and FF, updated extraction | 0 ps | +36.8 ps (worst, SS) | sign-off slack |
-| hold, both modes, SS, TT and FF | 0 ps | +7.4 ps (worst, FF) | sign-off slack |
-| core clock insertion, flops and SRAM clock pins | at most 350 ps | 263.2 to 324.7 ps at SS | `make clock-report` |
-| core clock skew | at most 80 ps | 61.5 ps | `make clock-report` |
-| SLVT share of instances | at most 28% | 24.8% of 45,440 cells | `make vt-report` |
-| static IR drop per rail | at most 3% | 2.01% on VDD, 2.38% on VSS | sign-off ir with the 40 um feed points |
+| setup, both modes, SS, TT and FF, updated extraction | 0 ps | +29.2 ps (worst, SS) | sign-off slack |
+| hold, both modes, SS, TT and FF | 0 ps | +2.7 ps (worst, FF) | sign-off slack |
+| core clock insertion, flops and SRAM clock pins | at most 350 ps | 247.7 to 298.8 ps at SS | `make clock-report` |
+| core clock skew | at most 80 ps | 51.1 ps (sign-off's own figure 67.3 ps) | `make clock-report`, sign-off clocks |
+| clock slew at TT | at most 60 ps | 43.6 ps | sign-off clocks |
+| SLVT share of instances | at most 28% | 25.0% of 45,300 cells | `make vt-report` |
+| static IR drop per rail | at most 3% | 1.85% on VDD, 2.02% on VSS | sign-off ir with the 40 um feed points |
 | die | at most 19,400 um2, 1.295 to 1.305 | 19,361.9 um2, 1.300 | sign-off goals, `make check-floorplan` |
-| starting utilization | 62.1% (plan) | 62.3% at the floorplan, 65.7% routed | floorplan log, `make vt-report` |
+| starting utilization | 62.1% (plan) | 62.2% at the floorplan, 65.7% routed | floorplan log, `make vt-report` |
 | banned instances | 0 | 0 in synthesis and in the final database | `make banned-count` |
 | throughput and latency | 1000 and 250 per 1000 cycles, 22 cycles | 1000, 250, 18 cycles | sign-off bench |
-| routing, DRC and LVS | clean | 0 router violations; DRC clean on the windows checked; LVS clean | sign-off routing, drc, lvs |
+| routing, DRC and LVS | clean | 0 router violations in sign-off; DRC clean on the windows checked; LVS clean | sign-off routing, drc, lvs |
 | scan shift, four-state reset check on RTL and final netlist, floorplan | pass | pass | own checks |
 
-Power at SS on the workload stream is 68.2 mW, 48.9 mW of it in the SRAMs. The hand-off set (GDS, netlist, abstract LEF, SPEF, Liberty at SS and FF, SDC of both modes) was built by `make compact-handoff` in run c3; its models read setup +36.8 ps at SS and hold +7.0 ps at FF. The outline, pins, feed points and clock arrivals are in the integration notes' section on the derivative.
+Power at SS on the workload stream is 68.1 mW, 48.9 mW of it in the SRAMs. The hand-off set (GDS, netlist, abstract LEF, SPEF, Liberty at SS and FF, SDC of both modes) was built by `make compact-handoff` in run c4; its models read setup +29.2 ps at SS and hold +2.7 ps at FF. The outline, pins, feed points and clock arrivals are in the integration notes' section on the derivative.
 
 ## Using the repository
 
@@ -153,8 +154,9 @@ Tools the project needs, as installed on the build machine: the `signoff` sign-o
 - A detailed route on a routed database routes the whole die again in its first two passes, so any ECO that touches a net costs them: 24 min on 8 threads for the one net of r11's setup-margin step and 24 min for its kit-update ECO (51 and 77 min on release 1.0's r8).
 - Repeated code that `duplicates` still lists: the derivative's synthesis rule in `flow/compact.mk` has the shape of release 1.0's in the Makefile (left apart so that release 1.0's synthesis rule is untouched), the kit cell-model list is written in both `tests/scan_shift/scan_shift.py` and `tests/xcheck/xcheck.py`, the RTL file list with its stand-in files in both `tests/xcheck/xcheck.py` and `tests/powerup/powerup.py`, and the three netlists of the banned-count fault cases differ by one line each, by design.
 - In shift mode sign-off reads the worst setup as the functional bound of the ring answer's crossing (`ack_busy` to `held_word`, `set_max_delay 909`, +404.2 ps on r11 and +430.2 ps on r8), while OpenROAD reports no such path in shift mode and reads the next crossing (+756.6 ps on r9). The path is named in "r9: release 1.0 built again, and its shift-mode path"; why OpenROAD's case analysis cuts it was not traced further. The bound stays, since the same wires must meet it in functional mode.
-- The derivative's routing ECO stage routes the whole die again for one hold buffer (runs c2 and c3, hold -0.3 and -0.1 ps at SS after routing), stops once on DRT-1231 on a pin the ECO did not touch and starts again, and leaves 262 and 257 router markers after 20 passes. Every one is an M1 or M2 spacing marker between a clock net with the tree's non-default rule (36 nm spacing, against the technology's 18 nm) and a rail or another net; one measured on c2 has a gap of 27 nm. Sign-off holds such nets to the LEF's spacing and passes them, as does the router check after fillers. The stage took 2 h 18 min on c2 and 1 h 51 min on c3. The cause of the whole-die reroute and of the DRT-1231 stops was not found.
+- The derivative's routing ECO stage routes the whole die again for a single change: one hold buffer in runs c2 and c3, one clock buffer in run c4. In each of the three it stopped once on DRT-1231 on a pin the ECO did not touch and started again, and it left 262, 257 and 249 router markers after 20 passes. Every one has a clock net with the tree's non-default rule (36 nm spacing on M1 and M2, against the technology's 18 nm) among its sources, nearly all M1 and M2 spacing to a rail or another net; one measured on c2 has a gap of 27 nm. Sign-off holds such nets to the LEF's spacing and passes them, as does the router check after fillers. The stage took 2 h 18 min on c2, 1 h 51 min on c3 and 55 min on c4. The cause of the whole-die reroute and of the DRT-1231 stops was not found.
+- The derivative's clock tree stage can hang a flop straight on a branch net above the leaves (run c4, `u_color_matrix/s4_offset[37]` below the S4 matrix gate), since its leaf steps only handle nets that drive flops alone. The routing ECO stage mends the clock slew of such a pin with a buffer of its own, which makes its clock later: the flop's scan-pin hold at FF came to 2.7 ps, the derivative's worst. The tree stage itself was not changed, and the ECO step's limit is set at SS from one pin's ratio between SS and TT.
 - The derivative's placement leaves the south-west corner and a strip along the east edge nearly empty, as release 1.0 did (density pictures of c1); a lower placement density was not tried.
-- The router check after fillers leaves 413 markers on release 1.0's frozen block, 431 on the ECO'd block and 456 on the derivative (runs r10 and c3). The five off the checker's tile lines on release 1.0 were read: each is an end-of-line keep-out marker on a 52 to 68 nm M5 segment between a V4 and a V5 of one net, which the kit's DRC deck does not judge ("r10: release 1.0 signed off again with the release 1.1 scripts"). The derivative has none off the lines. The markers on the tile lines were read only as the first of each rule and layer, and none was fixed.
+- The router check after fillers leaves 376 markers on release 1.2's frozen block, 352 on its ECO'd block and 446 on the derivative (runs r11 and c4). None is off the checker's tile lines on r11's two levels. The one off the lines on c4 is a zero-width end-of-line keep-out marker on M5, the rule and shape of release 1.0's five such markers, each of which was read as lying on a 52 to 68 nm M5 segment between a V4 and a V5 of one net, which the kit's DRC deck does not judge ("r10: release 1.0 signed off again with the release 1.1 scripts"); c4's was not read in the DEF. The markers on the tile lines were read only as the first of each rule and layer, and none was fixed.
 - The fakeram_256x64 macro has no GDS in the kit, so each SRAM is an empty cell in the GDS and layout checks of the stream cannot see the SRAM boundary.
 - The power-up check simulates two states without delays, so a synchronizer never goes metastable, and it runs only the order of the fault it was written for, the core reset released long before the ring reset. The reverse order, a reset of one side alone and traffic during power-up are not run, and the lattice is not read back. Verilator 5.046 gives every element of an unpacked array the same random start value, so the check edits the generated reset code to give each element its own seed; it stops if it finds an array reset it cannot change.
