@@ -60,9 +60,10 @@ r8's. The routing ECO stage found one endpoint under the 30 ps setup margin that
 needs, ``u_color_matrix/s5_rgb[24]`` at 23.0 ps, and gave its flop a later clock by one BUFx2; its
 hold at SI went from 15.5 to 5.6 ps at FF. The stage's route of that one net made five passes over
 the whole die (259, 252, 252, 1, 0 markers) in 24 minutes. The new step of the routing ECO stage
-that buffers a flop clock pin with too much slew (commit 73c64ff) came after this run; the worst
-register clock pin of r11's routed block reads 55.5 ps at SS against its 65 ps, so the step would
-leave this stage's database as it is.
+that buffers a flop clock pin with too much slew (commit 73c64ff) came after this run. Its detection, run
+with the committed ``flow/eco.tcl`` on r11's ``6_route.odb`` up to the stage's first change, printed
+"eco: 0 flop clock pins over 65.0 ps of slew at SS" and the same routed timing and margin
+endpoint as r11's stage, so the step leaves this stage's database as it is.
 
 The frozen sign-off gave::
 

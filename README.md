@@ -15,7 +15,7 @@ Every level was built again from this RTL, each from a clean clone of commit a3e
 - run r11, `make signoff`: the frozen block and its kit-update ECO, **SIGNOFF PASS mamey_tex** and **SIGNOFF PASS mamey_tex_eco** ("r11: release 1.2, the frozen block and its kit-update ECO on the mended RTL" in `runs/`);
 - run c4, `make signoff-compact`: the compact derivative, **SIGNOFF PASS mamey_tex_compact**, after one fix of the routing ECO stage ("c4: release 1.2, mamey_tex_compact on the mended RTL" in `runs/`).
 
-Every own check of each level passed. The commits after a3eabbc change documents, tests and the routing ECO stage's clock-slew step (commit 73c64ff). Run c4's clone was moved to that commit after its first sign-off run and built again from the routing ECO stage. The step leaves run r11's databases as they are, since r11's worst register clock pin reads 55.5 ps at SS against the step's 65 ps. `runs/signoff.csv` was written by the three sign-off runs. Timing figures are at SS (0.63 V, 100 C) with 5% OCV unless stated.
+Every own check of each level passed. The commits after a3eabbc change documents, tests and the routing ECO stage's clock-slew step (commit 73c64ff). Run c4's clone was moved to that commit after its first sign-off run and built again from the routing ECO stage. The step leaves run r11's databases as they are: its detection, run with the committed script on r11's routed database, found no flop clock pin over the limit. `runs/signoff.csv` was written by the three sign-off runs. Timing figures are at SS (0.63 V, 100 C) with 5% OCV unless stated.
 
 Releases 1.0 (tag `release-1.0`, run r8) and 1.1 (tag `release-1.1`, run c3) are built from the RTL before the mend and carry both faults. Their run records stay in `runs/`.
 
